@@ -1,0 +1,30 @@
+// Page-buffer bank: 128 lines of 64 bits, one write and one read port
+module tru_pb_ram (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [6:0]  write_addr,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [6:0]  read_addr,
+  output logic [63:0] read_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_addr),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_addr),
+    .rdata_out (read_data)
+  );
+
+  // the macro gives no defined data for a read and a write of one address in one cycle
+  always_ff @(posedge clk) begin
+    assert (!(write_enable && read_enable && write_addr == read_addr))
+      else $error("tru_pb_ram: read and write of line %0d in one cycle", write_addr);
+  end
+
+endmodule
