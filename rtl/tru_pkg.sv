@@ -2,7 +2,7 @@
 package tru_pkg;
 
   // sizing parameter: row IDs the cursor resolves a cycle (2 to 8)
-  localparam int ROWS_PER_CYCLE = 8;
+  localparam int ROWS_PER_CYCLE = 3;
 
   // lanes and row-ID batches
   localparam int LANES = 8;
