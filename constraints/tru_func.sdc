@@ -1,0 +1,71 @@
+# tru, functional mode (ps, fF)
+
+# Clocks
+create_clock -name clk -period 714 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 21 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
+
+# Scan enable is held low, so shift paths are timed only in the shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers, loads and derates
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# Row-ID input, west edge
+set_input_delay {*}$core -max 250 [get_ports rid_* -filter "direction == input"]
+set_input_delay {*}$core -min 0 [get_ports rid_* -filter "direction == input"]
+set_output_delay {*}$core -max 250 [get_ports rid_* -filter "direction == output"]
+set_output_delay {*}$core -min 0 [get_ports rid_* -filter "direction == output"]
+
+# Memory request and return, south edge
+set_input_delay {*}$core -max 390 [get_ports {mreq_* mrsp_*} -filter "direction == input"]
+set_input_delay {*}$core -min 0 [get_ports {mreq_* mrsp_*} -filter "direction == input"]
+set_output_delay {*}$core -max 390 [get_ports {mreq_* mrsp_*} -filter "direction == output"]
+set_output_delay {*}$core -min 0 [get_ports {mreq_* mrsp_*} -filter "direction == output"]
+
+# Tuple output, east edge
+set_input_delay {*}$core -max 285 [get_ports tup_* -filter "direction == input"]
+set_input_delay {*}$core -min 0 [get_ports tup_* -filter "direction == input"]
+set_output_delay {*}$core -max 285 [get_ports tup_* -filter "direction == output"]
+set_output_delay {*}$core -min 0 [get_ports tup_* -filter "direction == output"]
+
+# APB, north edge
+set_input_delay {*}$apb -max 4000 [get_ports {paddr psel penable pwrite pwdata}]
+set_input_delay {*}$apb -min 0 [get_ports {paddr psel penable pwrite pwdata}]
+set_output_delay {*}$apb -max 4000 [get_ports {prdata pready pslverr}]
+set_output_delay {*}$apb -min 0 [get_ports {prdata pready pslverr}]
+
+# Scan ports, 40% of the core period
+set scan_budget [expr {0.4 * 714}]
+set_input_delay {*}$core -max $scan_budget [get_ports {scan_en scan_in}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in}]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out]
+set_output_delay {*}$core -min 0 [get_ports scan_out]
+
+# APB to core crossings
+# Commands and status cross in a request and acknowledge handshake through
+# two-flop synchronizers, with the data held still behind the request. The
+# bound of one core cycle makes the held data arrive before the synchronized
+# strobe that selects it; hold does not apply between unrelated clocks.
+set_max_delay 714 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Asynchronous resets
+# rst_n and presetn are asynchronous to every clock and enter three-flop
+# synchronizers. The bound keeps each path to its first stage within one core
+# cycle; there is no hold relation to an asynchronous edge.
+set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]

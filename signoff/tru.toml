@@ -1,0 +1,83 @@
+# tru: the shared top, with the eight hardened lanes u_lane0 to u_lane7
+include = "signoff/tru.limits.toml"
+design = "design.json"
+
+[vars]
+lane = "build/lane"
+
+[files]
+synth = "build/top/1_synth.v"
+def = "build/top/6_final.def"
+gds = "build/top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tru_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tru_shift.sdc"]
+
+# Register files inside each lane
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# The lane, hardened once and placed eight times
+[[macro]]
+name = "tru_lane"
+lef = "$lane/abstract/tru_lane.lef"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains 32 to 35 through the top are stitched after placement; chains 0 to 31 pass through the lanes, which stitch their own"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+stages = 3
+modes = ["func"]
+reason = "core reset, taken into clk by a three-flop synchronizer in both directions"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+stages = 3
+modes = ["func"]
+reason = "APB reset, taken into pclk by a three-flop synchronizer in both directions"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in scan shift the synchronizer flops take their chain input, so the reset reaches them through the scan mux"
+
+# APB and core handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cmd_req*", "u_apb.sts_req*"]
+stages = 2
+reason = "command and status requests from the APB register file, synchronized into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl.cmd_ack*", "u_ctl.sts_ack*", "u_reset.core_rst*"]
+stages = 2
+reason = "command and status acknowledges and the core reset status, synchronized into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cmd_start*", "u_apb.cmd_stop*", "u_apb.cmd_enable*", "u_apb.cmd_mask*", "u_apb.cmd_base*", "u_apb.cmd_length*", "u_apb.cmd_first_row*", "u_apb.cmd_width*"]
+reason = "the command and the configuration copy are held still from the request until its acknowledge, and the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl.snap_state*", "u_ctl.snap_error*", "u_ctl.snap_tuples*", "u_ctl.snap_batches*"]
+reason = "the status snapshot is held still from the acknowledge of a status request, and the register file takes it on the synchronized acknowledge"
