@@ -15,3 +15,13 @@ SIM        ?= poppy
 
 # equivalence
 EQUIV      ?= eqcheck
+
+# synthesis script for either level; the caller exports SYNTH_TOP, SYNTH_FILES, SYNTH_BLACKBOXES, SYNTH_SDC,
+# SYNTH_MACRO_LIBS, SYNTH_MACRO_LEFS and SYNTH_OUT_DIR
+SYNTH_TCL    = tools/synth.tcl
+SYNTH_EFFORT ?= medium
+SYNTH_SCRIPT = env THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH) $(SYNTH_TCL)
+
+# kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
