@@ -5,10 +5,13 @@ SHELL := /bin/bash
 BUILD ?= build
 
 include tools/tools.mk
+-include tools/bench.mk
 -include flow/lane.mk
 -include flow/top.mk
 -include model/model.mk
 
 .PHONY: help
 help:
-	@echo "make lane-place | top-place | model | ..."
+	@echo "lane:  make lane-synth | lane-floorplan | lane-abstract | lane-place | lane-early"
+	@echo "top:   make top-place | ..."
+	@echo "bench: make bench | xcheck;  models: make model"

@@ -1,0 +1,94 @@
+# Lane partition tru_lane: synthesis to placement
+
+LANE_DIR := $(BUILD)/lane
+LANE_STAMPS := $(LANE_DIR)/stamps
+
+LANE_RTL := rtl/tru_pkg.sv rtl/tru_sync.sv rtl/tru_reset_sync.sv rtl/tru_pb_ram.sv rtl/tru_win_ram.sv \
+            $(sort $(wildcard rtl/lane/*.sv)) rtl/tru_lane.sv
+LANE_SDC := constraints/tru_lane_func.sdc
+LANE_MACROS := fakeregfile_128x64 fakeregfile_64x64
+LANE_MACRO_LEFS := $(foreach macro,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+LANE_MACRO_LIBS := $(foreach macro,$(LANE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export LANE_DIR LANE_MACRO_LEFS LANE_MACRO_LIBS
+
+# A stage runs again only when the content of its inputs or its tool command changes: each stamp holds their
+# hashes and the command, and is rewritten only when those differ. The previous stage is an order-only
+# prerequisite, so it is brought up to date first.
+define lane_stamp
+$(LANE_STAMPS)/$(1).sha: FORCE | $(3)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) $(3); echo '$(4)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+LANE_COMMON := flow/common/platform.tcl
+
+$(eval $(call lane_stamp,synth,$(LANE_RTL) $(LANE_SDC) $(SYNTH_TCL),,$(SYNTH_SCRIPT)))
+$(eval $(call lane_stamp,floorplan,flow/lane/floorplan.tcl $(LANE_COMMON),$(LANE_DIR)/1_synth.v,$(LAYOUT_RUN)))
+$(eval $(call lane_stamp,macros,flow/lane/macros.tcl $(LANE_COMMON),$(LANE_DIR)/2_1_floorplan.odb,$(LAYOUT_RUN)))
+$(eval $(call lane_stamp,pins,flow/lane/pins.tcl $(LANE_COMMON),$(LANE_DIR)/2_2_macros.odb,$(LAYOUT_RUN)))
+$(eval $(call lane_stamp,pdn,flow/lane/pdn.tcl $(LANE_COMMON),$(LANE_DIR)/2_3_pins.odb,$(LAYOUT_RUN)))
+$(eval $(call lane_stamp,abstract,flow/lane/abstract.tcl $(LANE_COMMON),$(LANE_DIR)/2_4_pdn.odb,$(LAYOUT_RUN)))
+$(eval $(call lane_stamp,scan_swap,flow/lane/scan_swap.tcl $(LANE_COMMON),$(LANE_DIR)/2_4_pdn.odb,$(LAYOUT_RUN)))
+$(eval $(call lane_stamp,place_initial,flow/lane/place_initial.tcl $(LANE_COMMON),$(LANE_DIR)/2_5_scan_swap.odb,$(LAYOUT_RUN)))
+$(eval $(call lane_stamp,scan_stitch,flow/lane/scan_stitch.tcl $(LANE_COMMON),$(LANE_DIR)/3_1_place_initial.odb,$(LAYOUT_RUN)))
+$(eval $(call lane_stamp,place,flow/lane/place.tcl $(LANE_COMMON) $(LANE_SDC),$(LANE_DIR)/3_2_scan_stitch.odb,$(LAYOUT_RUN)))
+$(eval $(call lane_stamp,place_report,flow/lane/place_report.tcl $(LANE_COMMON) $(LANE_SDC),$(LANE_DIR)/3_3_place.odb,$(LAYOUT_RUN)))
+
+# run a layout stage: its script, a log, and the time it took
+lane_layout = mkdir -p $(LANE_DIR)/logs && /usr/bin/time -f '%e s' -o $(LANE_DIR)/logs/$(1).time \
+              $(LAYOUT_RUN) flow/lane/$(1).tcl > $(LANE_DIR)/logs/$(1).log 2>&1 \
+              || { tail -20 $(LANE_DIR)/logs/$(1).log; exit 1; }
+
+# 1 synthesis
+$(LANE_DIR)/1_synth.v: $(LANE_STAMPS)/synth.sha
+	mkdir -p $(LANE_DIR)/logs
+	SYNTH_TOP=tru_lane SYNTH_FILES="$(LANE_RTL)" SYNTH_BLACKBOXES="" SYNTH_SDC=$(LANE_SDC) \
+	SYNTH_MACRO_LIBS="$(LANE_MACRO_LIBS)" SYNTH_MACRO_LEFS="$(LANE_MACRO_LEFS)" SYNTH_OUT_DIR=$(LANE_DIR) \
+	/usr/bin/time -f '%e s' -o $(LANE_DIR)/logs/synth.time $(SYNTH_SCRIPT) > $(LANE_DIR)/logs/synth.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/synth.log; exit 1; }
+	cat $(LANE_DIR)/reports/synth_vt.rpt
+
+# 2 floorplan: outline, banks and taps, pins, grid
+$(LANE_DIR)/2_1_floorplan.odb: $(LANE_STAMPS)/floorplan.sha
+	$(call lane_layout,floorplan)
+$(LANE_DIR)/2_2_macros.odb: $(LANE_STAMPS)/macros.sha
+	$(call lane_layout,macros)
+$(LANE_DIR)/2_3_pins.odb: $(LANE_STAMPS)/pins.sha
+	$(call lane_layout,pins)
+$(LANE_DIR)/2_4_pdn.odb: $(LANE_STAMPS)/pdn.sha
+	$(call lane_layout,pdn)
+$(LANE_DIR)/abstract/tru_lane.lef: $(LANE_STAMPS)/abstract.sha
+	$(call lane_layout,abstract)
+	echo "abstract $@ written $$(date -u '+%Y-%m-%d %H:%M UTC')" >> $(LANE_DIR)/STATUS
+
+# 3 scan and placement
+$(LANE_DIR)/2_5_scan_swap.odb: $(LANE_STAMPS)/scan_swap.sha
+	$(call lane_layout,scan_swap)
+$(LANE_DIR)/3_1_place_initial.odb: $(LANE_STAMPS)/place_initial.sha
+	$(call lane_layout,place_initial)
+$(LANE_DIR)/3_2_scan_stitch.odb: $(LANE_STAMPS)/scan_stitch.sha
+	$(call lane_layout,scan_stitch)
+$(LANE_DIR)/3_3_place.odb: $(LANE_STAMPS)/place.sha
+	$(call lane_layout,place)
+$(LANE_DIR)/reports/place_timing.rpt: $(LANE_STAMPS)/place_report.sha
+	$(call lane_layout,place_report)
+	head -3 $@
+	head -1 $(LANE_DIR)/reports/place_area.rpt
+
+# 4 clock tree, 5 routing and 6 final views follow the same pattern once placement closes
+
+.PHONY: lane-synth lane-floorplan lane-abstract lane-place lane-early lane-clean FORCE
+FORCE:
+lane-synth: $(LANE_DIR)/1_synth.v
+lane-floorplan: $(LANE_DIR)/2_4_pdn.odb
+lane-abstract: $(LANE_DIR)/abstract/tru_lane.lef
+lane-place: $(LANE_DIR)/reports/place_timing.rpt
+
+# constraints and taps on the placed lane
+lane-early: $(LANE_DIR)/3_3_place.odb
+	signoff run signoff/tru_lane.toml --early $(LANE_DIR)/3_3_place.def --out $(BUILD)/signoff_early_lane
+
+lane-clean:
+	rm -rf $(LANE_DIR)/stamps $(LANE_DIR)/*.odb $(LANE_DIR)/*.def $(LANE_DIR)/1_synth.v
