@@ -160,6 +160,7 @@ module tru
   logic [LANES-1:0]             tag_error;
   logic                         tuple_accepted;
   logic                         lines_idle;
+  logic                         credits_idle;
 
   tru_core_ctl u_ctl (
     .clk           (clk),
@@ -188,6 +189,7 @@ module tru
     .sent_count    (link_count[0]),
     .tuple_accept  (tuple_accepted),
     .lines_idle    (lines_idle),
+    .credits_idle  (credits_idle),
     .cfg_start     (cfg_start),
     .cfg_drain     (cfg_drain),
     .cfg_active    (cfg_active),
@@ -317,17 +319,18 @@ module tru
   );
 
   tru_rsp_check u_rsp_check (
-    .clk         (clk),
-    .rst         (rst_south),
-    .start       (cfg_start),
-    .mrsp_valid  (mrsp_valid),
-    .mrsp_tag    (mrsp_tag),
-    .lane_credit (lane_mrsp_credit),
-    .mrsp_credit (mrsp_credit),
-    .sent_valid  (req_sent_valid),
-    .sent_col    (req_sent_col),
-    .sent_lines  (req_sent_lines),
-    .tag_error   (tag_error)
+    .clk          (clk),
+    .rst          (rst_south),
+    .start        (cfg_start),
+    .mrsp_valid   (mrsp_valid),
+    .mrsp_tag     (mrsp_tag),
+    .lane_credit  (lane_mrsp_credit),
+    .mrsp_credit  (mrsp_credit),
+    .sent_valid   (req_sent_valid),
+    .sent_col     (req_sent_col),
+    .sent_lines   (req_sent_lines),
+    .tag_error    (tag_error),
+    .credits_idle (credits_idle)
   );
 
   // registers above each lane

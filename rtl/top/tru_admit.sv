@@ -39,13 +39,20 @@ module tru_admit
   localparam int ROOM_W = SLOT_W + 1;
   localparam int FULL_BATCH = BATCH;
 
-  // inputs from the middle of the strip
+  // A retired slot is counted free 3 cycles after its decision. The window also keeps one batch short of
+  // 512, because a lane with all 512 slots written cannot tell its window full from empty.
+  localparam int REUSE_MARGIN = 3;
+  localparam int WINDOW = SLOTS - REUSE_MARGIN - FULL_BATCH;
+
+  // Inputs from the middle of the strip, and the credits from the lanes through one more stage, because
+  // the east lanes are most of the die away.
   logic                 start_q;
   logic                 start_qq;
   logic                 open_q;
   logic                 open_qq;
   logic                 error_q;
   logic                 error_qq;
+  logic [LANES-1:0]     credit_far;
   logic [LANES-1:0]     credit_q;
   logic                 retired_q;
   logic                 retired_qq;
@@ -58,6 +65,7 @@ module tru_admit
       open_qq <= 1'b0;
       error_q <= 1'b0;
       error_qq <= 1'b0;
+      credit_far <= '0;
       credit_q <= '0;
       retired_q <= 1'b0;
       retired_qq <= 1'b0;
@@ -68,7 +76,8 @@ module tru_admit
       open_qq <= open_q;
       error_q <= error_any;
       error_qq <= error_q;
-      credit_q <= lane_credit;
+      credit_far <= lane_credit;
+      credit_q <= credit_far;
       retired_q <= slot_retired;
       retired_qq <= retired_q;
     end
@@ -204,8 +213,8 @@ module tru_admit
 
   assign reserve = (port_valid && count_ok) ? ROOM_W'(port_count) : '0;
   assign reserved_next = reserved + reserve - ROOM_W'(retired_qq);
-  assign room_ok = rid_ready ? reserved_next <= ROOM_W'(SLOTS - 2 * FULL_BATCH)
-                             : reserved_next <= ROOM_W'(SLOTS - FULL_BATCH);
+  assign room_ok = rid_ready ? reserved_next <= ROOM_W'(WINDOW - 2 * FULL_BATCH)
+                             : reserved_next <= ROOM_W'(WINDOW - FULL_BATCH);
 
   always_ff @(posedge clk) begin
     if (rst || start_qq) begin
@@ -244,7 +253,7 @@ module tru_admit
         assert (!(port_valid && credits[i] == '0))
           else $error("tru_admit: batch admitted without a credit of lane %0d", i);
       end
-      assert (reserved <= ROOM_W'(SLOTS))
+      assert (reserved <= ROOM_W'(WINDOW))
         else $error("tru_admit: %0d slots reserved", reserved);
     end
   end

@@ -88,7 +88,9 @@ module tru_apb_regs
   assign cmd_busy = cmd_req || cmd_ack_sync;
   assign error_any = |copy_error[5:0];
 
-  // address decode
+  // address decode, byte offset ignored
+  logic [11:0] word_addr;
+  logic        unused_byte_offset;
   logic        col_space;
   logic [2:0]  col_index;
   logic [4:0]  col_offset;
@@ -99,9 +101,11 @@ module tru_apb_regs
   logic [31:0] read_data;
   logic        access_error;
 
-  assign col_space = paddr[11:8] == 4'h1;
-  assign col_index = paddr[7:5];
-  assign col_offset = paddr[4:0];
+  assign word_addr = {paddr[11:2], 2'b00};
+  assign unused_byte_offset = ^paddr[1:0];
+  assign col_space = word_addr[11:8] == 4'h1;
+  assign col_index = word_addr[7:5];
+  assign col_offset = word_addr[4:0];
 
   always_comb begin
     mapped = 1'b1;
@@ -121,7 +125,7 @@ module tru_apb_regs
         default: mapped = 1'b0;
       endcase
     end else begin
-      case (paddr)
+      case (word_addr)
         12'h000: begin
           read_data = ID_VALUE;
           read_only = 1'b1;

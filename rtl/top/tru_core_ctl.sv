@@ -2,9 +2,10 @@
 //
 // A command from the APB side is taken once on the synchronized request and acknowledged whatever its
 // outcome. START copies the configuration and pulses cfg_start, STOP closes admission and waits until every
-// admitted row has left the tuple port, then drains the page buffers until no line is outstanding. Errors
-// are sticky until a core reset and stop admission and requests. The status snapshot is loaded only when
-// the APB side asks for it, so it holds still while that side copies it.
+// admitted row has left the tuple port, then drains the page buffers until no line is outstanding and the
+// last credit pulse has left the south strip. Errors are sticky until a core reset and stop admission and
+// requests. The status snapshot is loaded only when the APB side asks for it, so it holds still while that
+// side copies it.
 module tru_core_ctl
   import tru_pkg::*;
 (
@@ -40,6 +41,7 @@ module tru_core_ctl
   input  logic [COUNT_W-1:0]            sent_count,
   input  logic                          tuple_accept,
   input  logic                          lines_idle,
+  input  logic                          credits_idle,
 
   // configuration copy
   output logic                          cfg_start,
@@ -112,6 +114,7 @@ module tru_core_ctl
   logic [COUNT_W-1:0]               sent_count_q;
   logic                             tuple_accept_q;
   logic                             lines_idle_q;
+  logic                             credits_idle_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -122,6 +125,7 @@ module tru_core_ctl
       sent_valid_q <= 1'b0;
       tuple_accept_q <= 1'b0;
       lines_idle_q <= 1'b0;
+      credits_idle_q <= 1'b0;
     end else begin
       lane_error_q <= lane_error;
       tag_error_q <= tag_error;
@@ -130,6 +134,7 @@ module tru_core_ctl
       sent_valid_q <= sent_valid;
       tuple_accept_q <= tuple_accept;
       lines_idle_q <= lines_idle;
+      credits_idle_q <= credits_idle;
     end
   end
 
@@ -216,7 +221,7 @@ module tru_core_ctl
           end
         end
         STOP_DRAIN: begin
-          if (settled && lines_idle_q) begin
+          if (settled && lines_idle_q && credits_idle_q) begin
             state <= IDLE;
           end
         end

@@ -34,8 +34,11 @@ module tru_lane_tap
   end
 
   // an inactive column reads as 0 in the tuple
+  logic active_q;
+
   always_ff @(posedge clk) begin
-    ret_data_q <= active ? ret_data : '0;
+    active_q <= active;
+    ret_data_q <= active_q ? ret_data : '0;
   end
 
 endmodule

@@ -2,9 +2,10 @@
 //
 // Each active column streams its lines 0 to length-1 from its base address in runs of up to 16 lines that
 // stop at every multiple of 16 in tag. A column asks for its next run once that many page-buffer lines are
-// free. Run size and eligibility are two register stages behind the state, which keeps the 32-bit compares
-// out of the grant. One request a cycle goes into the output register, which feeds the skid buffer in the
-// south strip, and only while the skid's free count covers the request already in flight.
+// free. Run size, eligibility and the state after the next run are register stages behind the state, which
+// keeps the 32-bit compares and adders out of the grant. One request a cycle goes into the output register,
+// which feeds the skid buffer in the south strip, and only while the skid's free count covers the request
+// already in flight.
 module tru_req_arb
   import tru_pkg::*;
 (
@@ -129,12 +130,14 @@ module tru_req_arb
     end
   end
 
-  // state update
-  logic [LANES-1:0][HELD_W-1:0] held_add;
+  // lines held, both outcomes ahead of the grant
+  logic [LANES-1:0][HELD_W-1:0] held_less_freed;
+  logic [LANES-1:0][HELD_W-1:0] held_after_grant;
 
   always_comb begin
     for (int c = 0; c < LANES; c++) begin
-      held_add[c] = grant[c] ? HELD_W'(run_q[c]) : '0;
+      held_less_freed[c] = lines_held[c] - HELD_W'(freed_q[c]);
+      held_after_grant[c] = held_less_freed[c] + HELD_W'(run_q[c]);
     end
   end
 
@@ -143,8 +146,22 @@ module tru_req_arb
       lines_held <= '0;
     end else begin
       for (int c = 0; c < LANES; c++) begin
-        lines_held[c] <= lines_held[c] + held_add[c] - HELD_W'(freed_q[c]);
+        lines_held[c] <= grant[c] ? held_after_grant[c] : held_less_freed[c];
       end
+    end
+  end
+
+  // Stream state after the next run, registered. A column is never granted in the two cycles after its
+  // grant, so these are up to date again by the time it can win.
+  logic [LANES-1:0][ADDR_W-1:0] left_after;
+  logic [LANES-1:0][TAG_W-1:0]  tag_after;
+  logic [LANES-1:0][ADDR_W-1:0] addr_after;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < LANES; c++) begin
+      left_after[c] <= lines_left[c] - ADDR_W'(run_q[c]);
+      tag_after[c] <= next_tag[c] + TAG_W'(run_q[c]);
+      addr_after[c] <= next_addr[c] + ADDR_W'(run_q[c]);
     end
   end
 
@@ -158,8 +175,8 @@ module tru_req_arb
     end else begin
       for (int c = 0; c < LANES; c++) begin
         if (grant[c]) begin
-          lines_left[c] <= lines_left[c] - ADDR_W'(run_q[c]);
-          next_tag[c] <= next_tag[c] + TAG_W'(run_q[c]);
+          lines_left[c] <= left_after[c];
+          next_tag[c] <= tag_after[c];
         end
       end
     end
@@ -171,7 +188,7 @@ module tru_req_arb
     end else begin
       for (int c = 0; c < LANES; c++) begin
         if (grant[c]) begin
-          next_addr[c] <= next_addr[c] + ADDR_W'(run_q[c]);
+          next_addr[c] <= addr_after[c];
         end
       end
     end

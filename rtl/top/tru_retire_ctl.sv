@@ -47,13 +47,20 @@ module tru_retire_ctl
     sent_count_q <= sent_count;
   end
 
+  // The column mask is copied here because the decision loop is too short for a wire from the control
+  // unit. It only changes with START, and no slot can be admitted in the cycle after.
+  logic [COUNTERS-1:0] counted;
+
+  always_ff @(posedge clk) begin
+    counted <= {1'b1, active};
+  end
+
   // completed and not retired, per column, and admitted and not retired
   logic [COUNTERS-1:0][COUNTER_W-1:0] pending;
   logic [COUNTERS-1:0]                pending_nonzero;
   logic [COUNTERS-1:0][COUNTER_W-1:0] added;
   logic [COUNTERS-1:0][COUNTER_W-1:0] sum;
   logic [COUNTERS-1:0][COUNTER_W-1:0] sum_less_one;
-  logic [COUNTERS-1:0]                counted;
   logic [COUNTERS-1:0]                must_wait;
 
   logic [ENTRY_W-1:0] free_entries;
@@ -75,7 +82,6 @@ module tru_retire_ctl
       sum_less_one[k] = pending[k] + added[k] - 1'b1;
     end
 
-    counted = {1'b1, active};
     must_wait = counted & ~pending_nonzero;
     retire = must_wait == '0 && free_nonzero;
 

@@ -20,7 +20,8 @@ module tru_rsp_check
   input  logic [2:0]                  sent_col,
   input  logic [3:0]                  sent_lines,
 
-  output logic [LANES-1:0]            tag_error
+  output logic [LANES-1:0]            tag_error,
+  output logic                        credits_idle
 );
 
   localparam int COUNT_W_LINES = TAG_W + 1;
@@ -97,6 +98,16 @@ module tru_rsp_check
       tag_error <= '0;
     end else begin
       tag_error <= outside;
+    end
+  end
+
+  // Every line the memory side took has had its credit driven out of mrsp_credit. The stream may only
+  // go idle after this, because a core reset alone after idle would clear a credit still in the pipe.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits_idle <= 1'b0;
+    end else begin
+      credits_idle <= outstanding == '0 && mrsp_credit == '0;
     end
   end
 
