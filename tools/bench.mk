@@ -1,0 +1,54 @@
+# Testbench runs in Verilator and in Poppy. File lists and runs come from design.json.
+
+BENCH_DIR     ?= $(BUILD)/tb
+BENCH_THREADS ?= 4
+BENCH_PERIOD  ?= 0.714
+VERILATOR     ?= verilator
+
+bench_json    = python3 -c 'import json,sys; d=json.load(open("design.json")); print(*eval(sys.argv[1]), sep="\n")'
+BENCH_RTL     = $(shell $(bench_json) 'd["files"]')
+BENCH_TB      = $(shell $(bench_json) 'd["bench"]["files"]')
+BENCH_MACROS  = rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_64x64.v
+BENCH_RUNS    = $(shell $(bench_json) '[r.replace(" ", ",") for r in d["bench"]["plusargs"]]')
+BENCH_BIN     = $(BENCH_DIR)/obj/Vtru_tb
+
+.PHONY: bench bench-build bench-run bench-poppy xcheck
+
+# Verilator, two states; random start states come from each run's plusargs
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_MACROS)
+	mkdir -p $(BENCH_DIR)
+	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps \
+	  --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tru_tb -Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_TB) \
+	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+bench-build: $(BENCH_BIN)
+
+# every run of design.json; a run passes when its last line, the simulator's own report aside, is BENCH PASS
+bench: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)/runs; fail=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$$(echo $$run | sed 's/^+test=//; s/,+/_/g; s/[+=]//g'); \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BIN) $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/runs/$$name.log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if grep -v '^- ' $(BENCH_DIR)/runs/$$name.log | tail -1 | grep -qx 'BENCH PASS' && \
+	     ! grep -q 'BENCH FAIL\|%Error' $(BENCH_DIR)/runs/$$name.log; then verdict=pass; else verdict=FAIL; fail=1; fi; \
+	  printf '%-60s %s %6.1f s\n' "$$run" $$verdict $$seconds; \
+	done; exit $$fail
+
+# one run: make bench-run TEST=review_r2 [ARGS=+verilator+seed+3]
+bench-run: $(BENCH_BIN)
+	$(BENCH_BIN) +test=$(TEST) $(ARGS) +period_ns=$(BENCH_PERIOD)
+
+# Poppy, four states: make bench-poppy TEST=workload
+bench-poppy:
+	mkdir -p $(BENCH_DIR)/poppy
+	printf '%s\n' $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_TB) > $(BENCH_DIR)/poppy/files.f
+	$(SIM) sim -f $(BENCH_DIR)/poppy/files.f --top tru_tb --timescale 1ns/1ps --threads $(BENCH_THREADS) \
+	  --build-threads $(BENCH_THREADS) --cache $(BENCH_DIR)/poppy/cache --seed 1 \
+	  +test=$(or $(TEST),workload) +period_ns=$(BENCH_PERIOD)
+
+# four-state check of the control outputs after reset
+xcheck:
+	BUILD_DIR=$(BENCH_DIR)/xcheck SIM=$(SIM) THREADS=$(BENCH_THREADS) tools/xcheck.sh
