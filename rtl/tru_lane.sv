@@ -287,6 +287,9 @@ module tru_lane
   logic [FETCH_ENTRIES-1:0]         entry_valid;
   logic [FETCH_ENTRIES-1:0]         entry_go;
   logic [FETCH_ENTRIES-1:0]         entry_chain;
+  logic [FETCH_ENTRIES-1:0]         entry_step;
+  logic [FETCH_ENTRIES-1:0]         entry_settled;
+  logic [FETCH_ENTRIES-1:0][2:0]    entry_word;
   logic [FETCH_ENTRIES-1:0]         entry_in_run;
   logic [FETCH_ENTRIES-1:0]         entry_below;
   logic [FETCH_ENTRIES-1:0]         entry_beyond;
@@ -315,9 +318,13 @@ module tru_lane
     .line_mask    (line_mask),
     .queue_limit  (queue_limit),
     .repeat_run   (repeat_run),
+    .width_code   (width_code),
     .entry_valid  (entry_valid),
     .entry_go     (entry_go),
     .entry_chain  (entry_chain),
+    .entry_step   (entry_step),
+    .entry_settled (entry_settled),
+    .entry_word   (entry_word),
     .entry_in_run (entry_in_run),
     .entry_below  (entry_below),
     .entry_beyond (entry_beyond),
@@ -329,7 +336,7 @@ module tru_lane
   logic [SLOT_W-1:0]            take_slot;
   logic                         take_repeat;
   logic [VALUE_W-1:0]           take_value;
-  logic [QUEUE_W-1:0]           take_entry;
+  logic [7:0][QUEUE_W-1:0]      take_column;
   logic [M-1:0][5:0]            take_byte;
 
   tru_lane_cursor #(
@@ -343,6 +350,9 @@ module tru_lane
     .entry_valid  (entry_valid),
     .entry_go     (entry_go),
     .entry_chain  (entry_chain),
+    .entry_step   (entry_step),
+    .entry_settled (entry_settled),
+    .entry_word   (entry_word),
     .entry_in_run (entry_in_run),
     .entry_below  (entry_below),
     .entry_beyond (entry_beyond),
@@ -363,7 +373,7 @@ module tru_lane
     .take_slot    (take_slot),
     .take_repeat  (take_repeat),
     .take_value   (take_value),
-    .take_entry   (take_entry),
+    .take_column  (take_column),
     .take_byte    (take_byte)
   );
 
@@ -380,7 +390,7 @@ module tru_lane
     .take_slot    (take_slot),
     .take_repeat  (take_repeat),
     .take_value   (take_value),
-    .take_entry   (take_entry),
+    .take_column  (take_column),
     .take_byte    (take_byte),
     .width_code   (width_code),
     .queue_data   (queue_data),

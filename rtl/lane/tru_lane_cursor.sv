@@ -1,9 +1,10 @@
 // Cursor of one lane.
 // Each cycle the cursor takes the leading rows at the head of the prefetch buffer that lie in the
-// current run, in a line already in the queue, and in the same line as the first of them, up to
-// ROWS_PER_CYCLE. The loop is only a rotation of per-entry flags that the prefetch buffer keeps in
-// registers, a priority select of the first row that fails, and the head add. Byte offsets and the
-// queue entry of the taken rows are registered for the unpacker in the same cycle.
+// current run, in a line already in the queue, and within one line width from the 64-bit word of
+// the first of them, up to ROWS_PER_CYCLE. That window covers the rest of the first row's line and
+// the start of the next, so a dense run goes at full rate for every width. The loop is a rotation of
+// per-entry flags that the prefetch buffer keeps in registers, a 3-bit word compare, a priority
+// select of the first row that fails, and the head add.
 module tru_lane_cursor
   import tru_pkg::*;
 #(
@@ -19,6 +20,9 @@ module tru_lane_cursor
   input  logic [ENTRIES-1:0]                       entry_valid,
   input  logic [ENTRIES-1:0]                       entry_go,
   input  logic [ENTRIES-1:0]                       entry_chain,
+  input  logic [ENTRIES-1:0]                       entry_step,
+  input  logic [ENTRIES-1:0]                       entry_settled,
+  input  logic [ENTRIES-1:0][2:0]                  entry_word,
   input  logic [ENTRIES-1:0]                       entry_in_run,
   input  logic [ENTRIES-1:0]                       entry_below,
   input  logic [ENTRIES-1:0]                       entry_beyond,
@@ -43,7 +47,7 @@ module tru_lane_cursor
   output logic [SLOT_W-1:0]                        take_slot,
   output logic                                     take_repeat,
   output logic [VALUE_W-1:0]                       take_value,
-  output logic [QUEUE_W-1:0]                       take_entry,
+  output logic [7:0][QUEUE_W-1:0]                  take_column,
   output logic [ROWS_PER_CYCLE-1:0][5:0]           take_byte
 );
 
@@ -65,24 +69,37 @@ module tru_lane_cursor
   assign first_offset = entry_offset[first_entry];
 
   // rotate, select, add
-  logic [M-1:0]       go;
+  logic [M-1:0]       same;
+  logic [M-1:0]       step;
+  logic [M-1:0]       before_first;
   logic [M-1:0]       take;
   logic [COUNT_W-1:0] count;
 
   always_comb begin
     for (int position = 0; position < M; position++) begin
+      logic [INDEX_W-1:0] entry;
+      entry = head_index + INDEX_W'(position);
       if (position == 0) begin
-        go[position] = entry_go[head_index];
+        same[position] = entry_go[entry];
+        step[position] = 1'b0;
       end else begin
-        go[position] = entry_chain[head_index + INDEX_W'(position)];
+        same[position] = entry_chain[entry];
+        step[position] = entry_step[entry];
       end
+      before_first[position] = entry_settled[entry] && entry_settled[head_index] && entry_word[entry] < entry_word[head_index];
     end
 
+    // Rows past the first line must sit in words below the first row's word, so that each word
+    // column of the window comes from one line.
     begin
       logic running;
+      logic second;
       running = enable;
+      second = 1'b0;
       for (int position = 0; position < M; position++) begin
-        running = running && go[position];
+        running = running && (same[position] || (step[position] && !second));
+        second = second || step[position];
+        running = running && (!second || before_first[position]);
         take[position] = running;
       end
     end
@@ -108,8 +125,11 @@ module tru_lane_cursor
     end
   end
 
-  // byte offset and queue entry of the taken rows
+  // byte offset of the taken rows, and the queue entry of each word column
   logic [QUEUE_W-1:0] line_low;
+  logic [2:0]         first_word;
+
+  assign first_word = 3'(first_offset[5:0] >> (2'd3 - width_code));
 
   always_comb begin
     case (width_code)
@@ -125,7 +145,13 @@ module tru_lane_cursor
     take_slot <= head;
     take_repeat <= repeat_run;
     take_value <= repeat_value;
-    take_entry <= data_start + line_low;
+    for (int column = 0; column < 8; column++) begin
+      if (3'(column) < first_word) begin
+        take_column[column] <= data_start + line_low + 1'b1;
+      end else begin
+        take_column[column] <= data_start + line_low;
+      end
+    end
     for (int position = 0; position < M; position++) begin
       take_byte[position] <= entry_offset[head_index + INDEX_W'(position)][5:0] << width_code;
     end

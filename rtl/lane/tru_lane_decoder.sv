@@ -154,10 +154,10 @@ module tru_lane_decoder
   // kept by increments and recounted once, in the cycle after the run moves, to keep the subtract
   // off the path to the limit. The limit is not used before the run's flush.
   logic [ADDR_W-1:0] present_lines;
-  logic [17:0]       present_limit;
+  logic [19:0]       present_limit;
   logic              recount;
 
-  assign present_limit = 18'(present_lines[10:0]) << line_shift;
+  assign present_limit = 20'(present_lines[13:0]) << line_shift;
 
   always_ff @(posedge clk) begin
     if (recount) begin
@@ -168,7 +168,7 @@ module tru_lane_decoder
 
     if (present_lines[ADDR_W-1]) begin
       queue_limit <= '0;
-    end else if (|present_lines[ADDR_W-2:11] || present_limit[17:16] != 2'b00) begin
+    end else if (|present_lines[ADDR_W-2:14] || present_limit[19:16] != 4'h0) begin
       queue_limit <= 17'h10000;
     end else begin
       queue_limit <= 17'(present_limit);

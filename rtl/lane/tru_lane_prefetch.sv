@@ -3,7 +3,9 @@
 // its bank is e mod 8. Each bank that the retire read leaves free fetches the empty entry nearest
 // the head, out of order, from slots whose row IDs are already written. An arriving row ID is
 // compared at full width against the page and run bounds and kept with its 16-bit offset in the
-// run, and the buffer is flushed whenever the bounds change.
+// run, and the buffer is flushed whenever the bounds change. Each entry also flags whether its row
+// lies in the same line as the row before it or in the line after, and keeps its 64-bit word in the
+// line, for the cursor's line window.
 module tru_lane_prefetch
   import tru_pkg::*;
 #(
@@ -33,10 +35,14 @@ module tru_lane_prefetch
   input  logic [15:0]                  line_mask,
   input  logic [16:0]                  queue_limit,
   input  logic                         repeat_run,
+  input  logic [1:0]                   width_code,
 
   output logic [ENTRIES-1:0]           entry_valid,
   output logic [ENTRIES-1:0]           entry_go,
   output logic [ENTRIES-1:0]           entry_chain,
+  output logic [ENTRIES-1:0]           entry_step,
+  output logic [ENTRIES-1:0]           entry_settled,
+  output logic [ENTRIES-1:0][2:0]      entry_word,
   output logic [ENTRIES-1:0]           entry_in_run,
   output logic [ENTRIES-1:0]           entry_below,
   output logic [ENTRIES-1:0]           entry_beyond,
@@ -48,6 +54,7 @@ module tru_lane_prefetch
 
   logic [ENTRIES-1:0] entry_line_ok;
   logic [ENTRIES-1:0] entry_same_line;
+  logic [ENTRIES-1:0] entry_next_line;
 
   // Choosing the entry takes most of a cycle, so the choice is registered and the read goes out
   // a cycle later. A read that then meets the retire read on its bank waits for the next cycle
@@ -204,7 +211,35 @@ module tru_lane_prefetch
     end
   end
 
+  // The next-line flag and the word are taken from the registered offsets, because the same-line
+  // compare already fills the cycle after the bank read. Both are a cycle late, so they count only
+  // for entries that were valid in the cycle before (entry_settled). Rows the cursor may take lie
+  // within the eight lines the queue holds, so four low bits of the line number are enough.
+  logic [ENTRIES-1:0][3:0] line_low;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      line_low[entry] = 4'(entry_offset[entry] >> (3'd6 - 3'(width_code)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || start || flush) begin
+      entry_settled <= '0;
+    end else begin
+      entry_settled <= entry_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      entry_next_line[entry] <= !repeat_run && line_low[entry] == line_low[(entry + ENTRIES - 1) % ENTRIES] + 4'd1;
+      entry_word[entry] <= 3'(entry_offset[entry][5:0] >> (2'd3 - width_code));
+    end
+  end
+
   assign entry_go = entry_valid & entry_in_run & entry_line_ok;
   assign entry_chain = entry_go & entry_same_line;
+  assign entry_step = entry_go & entry_settled & entry_next_line;
 
 endmodule

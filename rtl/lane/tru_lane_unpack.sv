@@ -1,5 +1,6 @@
 // Unpacker of one lane.
-// The taken rows share one queued line. The first stage selects that line and each row's 64-bit word,
+// The taken rows lie within one line width from the first row's word, and each 64-bit word column of
+// that window comes from one queued line. The first stage selects the window and each row's word,
 // the second shifts the value down to bit 0 and masks it to the width (or takes the repeat value),
 // and the third writes each value into its bank and reports the slots as done at the same edge.
 module tru_lane_unpack
@@ -18,7 +19,7 @@ module tru_lane_unpack
   input  logic [SLOT_W-1:0]                        take_slot,
   input  logic                                     take_repeat,
   input  logic [VALUE_W-1:0]                       take_value,
-  input  logic [$clog2(QUEUE_LINES)-1:0]           take_entry,
+  input  logic [7:0][$clog2(QUEUE_LINES)-1:0]      take_column,
   input  logic [ROWS_PER_CYCLE-1:0][5:0]           take_byte,
 
   input  logic [1:0]                               width_code,
@@ -33,7 +34,7 @@ module tru_lane_unpack
   localparam int M = ROWS_PER_CYCLE;
 
   // word select
-  logic [LINE_W-1:0]  line;
+  logic [7:0][63:0]   window;
   logic               word_valid;
   logic [COUNT_W-1:0] word_count;
   logic [SLOT_W-1:0]  word_slot;
@@ -42,7 +43,11 @@ module tru_lane_unpack
   logic [63:0]        word [M];
   logic [2:0]         word_byte [M];
 
-  assign line = queue_data[take_entry];
+  always_comb begin
+    for (int column = 0; column < 8; column++) begin
+      window[column] = queue_data[take_column[column]][64*column +: 64];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || start) begin
@@ -58,7 +63,7 @@ module tru_lane_unpack
     word_repeat <= take_repeat;
     word_value <= take_value;
     for (int position = 0; position < M; position++) begin
-      word[position] <= line[64*take_byte[position][5:3] +: 64];
+      word[position] <= window[take_byte[position][5:3]];
       word_byte[position] <= take_byte[position][2:0];
     end
   end
