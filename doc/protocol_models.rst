@@ -281,9 +281,10 @@ shows the trace.
 lane is at the end of cycle 1, so a slot may be given to a new batch from cycle 2 on. With one cycle
 less (``FAULT_EARLY_REUSE``), the trace fills the window, retires slot 0 with ``tup_ready`` high for
 one cycle, and admits a batch of 2 into slots 3 and 0 in the cycle of lane 0's retire read of slot 0.
-Rule for the specification: the top counts a slot free 2 cycles after its retire decision register,
-the same for every lane because every lane registers ``ret_slot`` one cycle after the decision. The
-usable window is then 512 slots less 2 and less one batch of 8, or 502 slots. Note that the first
+Rule for the specification: the top may count a slot free 2 cycles after its retire decision
+register at the earliest, the same for every lane because every lane registers ``ret_slot`` one cycle
+after the decision. The RTL counts it free after 3 cycles, one more than the least safe margin, so its
+usable window is 512 slots less 3 and less one batch of 8, or 501 slots. Note that the first
 row-ID write of a reused slot still comes 4 cycles after its retire read in lane 0, and later in
 the other lanes, so the rule has slack of its own.
 

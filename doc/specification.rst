@@ -1,0 +1,760 @@
+=========================
+Bonette-TRU specification
+=========================
+
+Bonette-TRU is the tuple reconstruction unit of the analytics accelerator. The
+scan engine hands it sorted 40-bit row IDs in batches of up to eight. For each
+row, the TRU fetches the row's value from up to eight compressed columns in HBM
+and gives the join unit one 512-bit tuple a cycle, in the order the rows came
+in. The accelerator carries four TRUs, one per HBM3 stack. The clock follows
+from the stack, whose 1,024 pins at 5.6 Gb/s give 716.8 GB/s, or eight 64-byte
+lines a cycle at 1.4 GHz.
+
+The block is built in ASAP7 as eight placed copies of one lane partition
+(``tru_lane``) under a shared top (``tru``). Each lane owns one column. The top
+admits row IDs, keeps the reassembly window's valid map, issues the memory
+requests and assembles the tuples. Everything seen at the ports and registers,
+including the storage format of a column, is in the interface specification.
+
+Levels, clocks and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Item
+     - Name
+     - Notes
+   * - Top level
+     - ``tru``
+     - Sign-off configuration ``signoff/tru.toml``, design ``design.json``
+   * - Partition
+     - ``tru_lane``
+     - Instances ``u_lane0`` to ``u_lane7``, lane 0 at the west end.
+       Sign-off configuration ``signoff/tru_lane.toml``, design
+       ``designs/tru_lane.json``
+   * - Core clock
+     - ``clk``
+     - One port for both modes
+   * - APB clock
+     - ``pclk``
+     - Asynchronous to ``clk``, used in the top only
+   * - Core reset
+     - ``rst_n``
+     - Assertion and release synchronized in the ``clk`` domain, then
+       carried to the lanes by a register pipeline
+   * - APB reset
+     - ``presetn``
+     - Assertion and release synchronized in the ``pclk`` domain
+   * - Modes
+     - ``func``, ``shift``
+     - In ``shift``, ``scan_en`` is 1 and both clocks run at the scan rate
+   * - Sizing parameter
+     - ``ROWS_PER_CYCLE`` (M)
+     - In package ``tru_pkg``, see the section Sizing parameter
+
+The lane is instantiated with no parameter override, so M lives in the package.
+The sign-off limits name these levels, clocks, modes and port prefixes, so they
+must not change.
+
+Data flow
+=========
+
+A row takes two paths through the block, which meet in the lane's window slice.
+
+The row ID enters at the west end of the top. The top admits its batch, gives
+the batch consecutive slots of the 512-slot window and sends it along the
+row-ID chain from lane 0 to lane 7, one hop a cycle. Each lane writes the row
+IDs into its own slice of the window.
+
+The column data comes the other way. The top requests each active column's
+stream in order, the lines come back on that column's return channel into the
+lane's page buffer, and the lane decodes them. Its cursor matches the row IDs
+waiting in the slice against the decoded runs, and its unpacker overwrites
+each row ID in the slice with the row's value. The lane then reports the slot
+as complete.
+
+Once every active column has completed the head slot, the top reads that slot
+from all eight slices and sends the tuple out at the east end.
+
+Lane units
+==========
+
+The lane's pipeline, in data-flow order:
+
+Return input and page buffer
+   A return line of 512 bits with its 7-bit tag is registered at the lane's
+   south edge and written into the page buffer at line ``tag``. The page buffer
+   is eight ``fakeregfile_128x64`` two-port macros of 64 bits each, together
+   128 lines of 512 bits. A valid bit per line marks its arrival. The write
+   port serves only returns, so a return is always accepted.
+
+Line reader
+   Lines are consumed in tag order. The line reader reads one line a cycle into
+   a line queue of registers. Every line it copies into the queue is released
+   from the page buffer at once, which sends one credit back to the memory side
+   (``mrsp_credit``) and one release to the top (``pb_free``).
+
+Run decoder
+   The decoder walks the column's storage format in the queue: page headers,
+   repeat runs and bit-packed literal runs. A page holds at most 65,535 rows,
+   so every offset and run end within a page fits in 16 bits. A row beyond
+   the current page is found by a full-width compare before the cursor loop.
+   A page that holds no requested row is skipped from its header alone, in
+   about 8 cycles, and its lines are released at one a cycle as they arrive.
+
+Cursor
+   The cursor resolves up to M row IDs a cycle against the current run. The
+   rows taken in one cycle must lie in the run, in lines already queued, and
+   within one 512-bit window that starts at the 64-bit word of the first row
+   (the rest of its line and the start of the next). A dense run therefore
+   goes at M rows a cycle for every width. The loop is a rotation of flags
+   that the prefetch buffer keeps in registers, a word compare, a priority
+   select of the first row that fails and the head add. The bit address of
+   each value is computed after the loop, in stages of its own.
+
+Unpacker and line queue
+   For each resolved row, the unpacker selects the window and the row's word,
+   shifts the value down and masks it to the width (or takes the repeat
+   value), and writes it into the row's slot. The queue is read the cycle
+   after the cursor decides (k = 1), and a line stays in it until the last row
+   that needs it has been extracted. The queue holds 8 lines of 512 bits, and
+   stream line j sits in entry j mod 8. Two lines plus k would do for the
+   cursor alone. The other lines cover the two-cycle page-buffer read and the
+   lag of the queue's flags, and with 8 lines a dense 64-bit run is supplied
+   with one line a cycle.
+
+Window slice
+   Eight ``fakeregfile_64x64`` two-port macros hold 512 slots of 64 bits. They
+   are interleaved by slot, so slot s is in macro s mod 8 at address s / 8, and
+   any eight consecutive slots lie in eight different macros.
+
+Row-ID staging and prefetch
+   A passing batch is registered at the lane's west edge, sent on to the next
+   lane a cycle later and put into a staging buffer of four batches. Row IDs
+   are written into the slice only from the oldest staged batch, so at most
+   one batch finishes a cycle and the one-bit ``adm_credit`` pulse never
+   has to carry two credits. The cursor reads row IDs only from the slice,
+   into a prefetch buffer of 16 entries for M = 2 to 3 and 32 entries for
+   M = 4 to 8. Each entry has a valid bit. An arriving row ID is compared at
+   full width (40 bits) against the page and run bounds, and the entry keeps
+   its 16-bit offset in the run.
+
+We keep the row IDs in the slice rather than in registers. A slot holds its row
+ID from the moment its batch passes the lane until the unpacker overwrites it
+with the value. Every lane then has room for all 512 rows of the window, which
+the catch-up rule below needs, at no cost in macros. The same storage in
+registers would take 512 x 40 = 20,480 flops a lane.
+
+Top units
+=========
+
+Reset pipeline
+   ``rst_n`` and ``presetn`` each pass a ``tru_reset_sync``. The core reset
+   then goes through a register pipeline to the lanes' ``rst_n`` pins, and
+   each lane registers it once more.
+
+Admission
+   At the west end of the north strip. A batch goes through the port
+   register, where its count and order are checked, then the admission
+   register, which gives it its slots and drives lane 0's ``rin`` register.
+   It admits a batch only while every lane has a free staging entry and the
+   window has room. The staging credits come back through one more register
+   stage than the other inputs, because lane 7 is most of the die away from
+   the west end.
+
+Completion
+   One counter per column of the slots that its lane has completed (the sum
+   of its ``done_count``) and that are not yet retired, and one more of the
+   slots admitted and not yet retired.
+
+Retire and output FIFO
+   The retire decision sits in the middle of the north strip. The retire
+   pipeline runs along the strip to the output FIFO at the east end. The FIFO
+   has 9 entries, and its head is the tuple register that drives the port.
+   ``tup_ready`` goes straight into the load enable of the tuple register.
+
+Request arbiter and south stage
+   The arbiter in the middle of the north strip picks a column round-robin.
+   The grant loads the output register in the north strip, and the request
+   reaches a two-entry skid buffer next to the pins a cycle later. A column
+   can win again 3 cycles after its grant, because its run size and next
+   address are register stages behind its state.
+
+Return check
+   ``mrsp_valid`` and ``mrsp_tag`` of each column are registered in the south
+   strip to check the tags. The 512-bit return data goes to the lane pins
+   through buffers only.
+
+Register file and command handshake
+   The APB register file is in the ``pclk`` domain. A command crosses to the
+   core through a request and acknowledge handshake, with the configuration
+   held stable as qualified data. Status comes back the same way.
+
+Scan
+   The top has four chains of its own (32 to 35). Each lane has four chains
+   of 2,144 to 2,146 flops, 8,582 scan flops at M = 3. All chains are
+   stitched after placement.
+
+Slot window
+===========
+
+The window has 512 slots, given to rows in admission order as the interface
+specification, section Tuple output, describes. Every lane stores the same
+slot at the same place in its slice.
+
+A batch carries one to eight row IDs, and any eight consecutive slots lie in
+different macros, so a batch needs at most one write in each macro of a slice.
+The row-ID chain has no back-pressure. Instead, each lane returns one
+admission credit (``adm_credit``) for each batch whose row IDs are all written
+into its slice, and the top holds four credits per lane.
+
+The credit loop L runs from a batch entering the port register to the next
+batch that its credit lets in. It passes the admission register, the eight
+``rin`` registers, staging, the credit register in lane 7, the capture
+register above the lane and the two return stages at the west end, and comes
+to L = 16 cycles. With full batches the output needs one batch every eight
+cycles, so four credits would carry a loop of up to 32 cycles. Short batches
+need more. A stream of one-row batches runs at no more than 4 / L, or a
+quarter of a tuple a cycle.
+
+Slice port schedule
+-------------------
+
+Each slice macro has one write port and one read port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 48
+
+   * - Port
+     - First priority
+     - Second priority
+   * - Write
+     - Value write from the unpacker
+     - Row-ID write from the staging buffer, into each macro the unpacker
+       leaves free that cycle
+   * - Read
+     - Retire read for the top (one macro a cycle)
+     - Row-ID prefetch for the cursor
+
+The prefetch buffer fills out of order, from any macro that the retire read
+leaves free, so it never locks in step with the moving head. There is no
+bypass from the staging buffer to the cursor. A slot's row ID is read only
+after the cycle in which it was written. The lane keeps a pointer of slots
+written, and the prefetch uses its value from the previous clock edge. A
+pointer that already counted the current cycle's writes would let a read and
+a write meet on one macro address. A read and a write of the same macro
+address never happen in the same cycle, and the memory wrappers assert it.
+
+Catch-up
+--------
+
+A lane that trails the others ends up holding the head slot. While it holds
+the head, no retire read runs, every port is its own, and it catches up at M
+rows a cycle. Once the head moves, one macro a cycle is busy with the retire
+read, so the lane goes on at min(M, 7) rows a cycle while the head moves one.
+
+For example, take a lane 400 rows behind when its returns arrive. At M = 3 it
+gains two rows a cycle once the head moves and closes the gap in about 200
+cycles. At M = 8 it would gain six and need about 67.
+
+Catch-up also needs one line a cycle from the page buffer. Measured at
+M = 3, the cursor takes 3.0 rows a cycle on dense runs of 64-bit and of
+16-bit values. With every fifth row of a 64-bit column requested, each row
+needs a line of its own and the rate is 1.61 rows a cycle, held by the line
+supply.
+
+Lane rate with short runs
+-------------------------
+
+Headers cost decoder cycles, so a column made of short runs lowers its lane's
+rate. With the header already queued, a run header costs 8 cycles from the
+decision to move to the next run until its first rows are resolved. A page
+header and the first run header after it cost 15 cycles.
+
+For example, with every row requested at M = 3, a run of n rows takes about
+8 + n / 3 cycles, so runs must average about 12 rows for the lane to keep up
+with one tuple a cycle. A column of repeat runs of 6 rows each gives about 0.6 rows a cycle, and the
+block's output falls to that rate once the window is full.
+
+Completion and retire
+=====================
+
+A lane completes slots strictly in row order, because the cursor and the
+unpacker work in order. It reports each completion on ``done_count`` after the
+value write has finished, so a retire read that follows sees the value. The
+top's counter per column then holds exactly the information of a 512 x 8 bit
+valid map. Inactive columns never complete a slot and are left out of the
+retire decision, and their values in the tuple are 0.
+
+When every active column has completed the head slot, the head has been
+admitted and the output FIFO has a free entry, the top retires the head. It sends ``ret_slot`` to every lane,
+each lane reads its slice and returns ``ret_data``, and the top assembles the
+tuple. The FIFO counts its free entries at the retire decision, so its depth
+must cover the whole loop from a decision to the return of the entry it
+freed. That loop is eight cycles, so the FIFO has nine entries.
+``tup_ready`` low then stops new retires without losing data.
+
+Slot reuse
+----------
+
+A slot is given to a new batch only after its retire read has completed in
+every lane. Every lane registers ``ret_slot`` in cycle 1 and reads at the end of that
+cycle, so a slot could be admitted again from cycle 2 on. The slot pipeline
+model shows that 2 cycles is the least safe margin, and one cycle less puts
+the new row ID beside the retire read of the old value. The top counts a slot
+free 3 cycles after its retire decision, which gives one cycle of margin on
+top of the model's bound.
+
+The window is also kept one batch short of 512, because a lane whose 512
+slots all hold row IDs could not tell a full window from an empty one.
+``rid_ready`` is a register, so it is raised only while the window has room
+for the batch that may already be in the port register plus a full next
+batch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Reuse margin after the retire decision (cycles)
+     - 3
+   * - Usable window, 512 less the margin and one batch (slots)
+     - 501
+
+Memory request path
+===================
+
+The top reads each active column's stream in order from its base line
+address. It asks for runs of up to 16 consecutive lines, only into free
+page-buffer lines, on the single request channel, and arbitrates round-robin
+among the active columns. Returns come back on the column's own return channel
+in any order. The interface specification gives the tag and credit rules
+(section Memory request) and when requests end (section Commands and stream
+life cycle).
+
+Latency budgets
+===============
+
+Retire path
+-----------
+
+The retire path may take at most 8 cycles from the retire decision to the
+assembled tuple register, to the farthest lane and back. We take 6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Retire decision register (top, middle of the north strip)
+   * - 1
+     - ``ret_slot`` input register (lane, north edge)
+   * - 2
+     - Slice read address applied, read clock edge
+   * - 3
+     - ``ret_data`` output register (lane), after about 240 ps of macro read
+       and an 8:1 select
+   * - 4
+     - Capture register in the strip above the lane
+   * - 5
+     - Strip stage toward the east end
+   * - 6
+     - Output FIFO and tuple register (east end)
+
+The macro's 240 ps is the derated read time of a typical-only model, so this
+row is an estimate until the macro has a slow view.
+
+Request path
+------------
+
+The request channel's budget leaves 324 ps of the cycle inside the block, and
+the arbiter is about 250 um north of the pins. A single request register in
+the south strip, refilled only on acceptance, would need ``mreq_ready`` at the
+arbiter in the same cycle, which the design review (R9) found too tight. So
+the port registers sit in the south strip next to the pins, one register
+stage below the arbiter. The
+south stage is a two-entry skid buffer that sends a registered space-free
+signal north, and ``mreq_ready`` never crosses the die in the cycle it
+arrives. The arbiter sees space a cycle late, and the second entry takes the
+request that is already on its way. A request takes 2 cycles from the grant
+to the pins: the output register in the north strip, then the skid buffer.
+
+Both paths of the skid buffer meet timing after placement at the slow
+corner, with the slack given in the design review, row R9.
+
+Sizing parameter
+================
+
+``ROWS_PER_CYCLE`` (M) sets how many row IDs the cursor resolves a cycle. It
+changes the catch-up rate and the size of the cursor, the prefetch buffer and
+the unpacker, not the steady output of one tuple a cycle. The accepted range
+is 2 to 8, and the RTL works for every M in it, with no code specific to one
+value. M is set to the value whose lane comes nearest 38,000 cells.
+
+The first synthesis of ``tru_lane`` ran the flow's synthesis script at medium
+effort, at the slow corner, with the lane's constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - M
+     - Lane cells
+     - Registers
+   * - 2
+     - 37,217
+     - 8,327
+   * - 3
+     - 38,234
+     - 8,464
+   * - 4
+     - 41,869
+     - 8,969
+   * - 8
+     - 45,997
+     - 9,517
+
+M = 3 is chosen. Its lane grew to 38,864 cells (8,565 registers) when the
+cursor's rows were allowed to span a 512-bit window across two queued lines.
+The plan expected about 40% fewer cells at M = 2 than at M = 8. The measured
+difference is 19%.
+
+The top was synthesized with the lane as a black box and came to 37,784
+cells (10,843 registers). That replaces the plan's estimate of 31,000. The
+sign-off limits cap a lane at 76,000 cells and the top's own cells at 62,000.
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle with the long side south. The die is
+608.58 x 304.29 um, from the first placement of the top with the lane
+outline below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Region
+     - Size
+     - Contents
+   * - North strip
+     - Full width, 20.178 um tall
+     - Row-ID admission at the west end, APB and clock entry in the middle,
+       retire and request arbitration in the middle, the retire pipeline
+       along the strip, output FIFO and tuple register at the east end
+   * - Lanes
+     - Eight in a row, 63.936 x 278.64 um each, all R0, lane 0 at the west
+     - Page buffer and return pins at the south, slice at the north, chain
+       pins on the west and east edges below the slice
+   * - South strip
+     - Full width, 5.472 um tall (19 rows)
+     - Port buffers of the memory interface and the request skid buffer
+   * - Channels
+     - 10.656 um between lanes
+     - Top routing and power only
+   * - Side margins
+     - 11.232 um west, 11.268 um east
+     - Top routing and power only
+
+Lane size
+---------
+
+The lane's 16 macros take 4,120 um\ :sup:`2` (eight of 8.36 x 33.6 um and
+eight of 8.36 x 28.0 um). We planned 38,000 cells at about 0.125 um\ :sup:`2`
+each, with 15% growth for scan, the clock tree and repair, which gives about
+5,500 um\ :sup:`2`. At 63% utilization the lane core was then about
+15,200 um\ :sup:`2`. Utilization here means standard cells (taps included,
+fill and decap excluded) plus macros, over the partition's core area.
+
+The first placement at M = 3 needs more. Its cells take 6,694 um\ :sup:`2`
+and its taps 159 um\ :sup:`2`, so with the macros the lane holds
+10,973 um\ :sup:`2`, which at 63% needs about 17,420 um\ :sup:`2`. The lane
+outline is 63.936 x 278.64 um (148 sites of 0.432 um by 129 rows of 2.16 um)
+with a core margin of 0.54 um, so its core is 17,446 um\ :sup:`2` and the
+placed utilization 62.9%. We chose the width first, so that eight lanes with
+channels under 12 um and both strips make a 2:1 die, and then the height
+that gives the core its area.
+
+Inside the lane, from south to north:
+
+* an 8.64 um band for the return input registers along the south edge
+* the page buffer, two rows of four macros on a 6.48 um corridor
+* the logic of the line queue, decoder, cursor and unpacker
+* the slice, two rows of four macros on a 10.8 um corridor
+* a 21.6 um band under the north edge for the retire, completion and
+  configuration ports
+
+Every macro is placed R0, with its pins on its left edge facing a 7.35 um
+channel to the west. The chain pins (``rin_*`` on the west edge, ``rout_*``
+on the east) sit at the same heights on both edges, from y = 186 um down to
+138 um, below the slice. Horizontal wires cannot cross the macros below M5,
+so the chain cannot run through the slice.
+
+Die size
+--------
+
+The die height is the south strip, the lane and the north strip,
+5.472 + 278.64 + 20.178 = 304.29 um, and the 2:1 outline makes it 608.58 um
+wide. Eight lanes take 511.488 um of that. The remaining 97.092 um give
+seven channels of 10.656 um and the two side margins. Lanes sit on a
+0.144 um grid, and the west margin is rounded down to it.
+
+Each lane sits directly above its own return pins, so no 512-bit return bus
+crosses another lane. The request channel's pins are in the middle of the
+south edge, between lanes 3 and 4.
+
+Pin sides
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Edge
+     - Top-level ports
+     - Count
+   * - West
+     - ``rid_*``, from the north corner
+     - 326
+   * - East
+     - ``tup_*``, from the north corner
+     - 523
+   * - South
+     - ``mrsp_*`` under each lane, ``mreq_*`` in the middle
+     - 8 x 521 + 48 = 4,216
+   * - North
+     - APB, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_*``
+     - 158
+
+The block has 5,223 pins. Every top-level port meets a buffer in the top
+before any lane pin. The south edge is the crowded one. A lane's 521 return
+pins share its 63.936 um, one every 123 nm, so they alternate between M5 and
+M7 to keep two tracks between pins on each layer. The row-ID and tuple pins
+run down the west and east edges from the north corners on M4 and M6. ``clk``
+enters on M7 in the middle of the north edge, at the root of the H-tree.
+
+Lane port budgets
+=================
+
+Lane ports are registered inside the lane on both sides. The top drives or
+captures them with registers in its strips or in the neighbouring lane. A
+register-to-register hop has 714 - 21 = 693 ps, which the lane's budget and
+the top's side share. Budgets count from the mean clock arrival at the
+registers, and the minimum delays carry the boundary hold derived in the
+section Clocking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 48
+
+   * - Lane ports
+     - Max (ps)
+     - Min (ps)
+     - Reason
+   * - ``rin_*`` in
+     - 340
+     - 40
+     - Half the hop on each side of the channel
+   * - ``rout_*`` out
+     - 340
+     - -40
+     - The other half. 40 ps on each side gives the 80 ps of boundary hold.
+   * - ``mrsp_*`` in, ``mrsp_credit`` out
+     - 430
+     - 0
+     - The top's 390 ps outside the block plus its buffer in the south strip
+   * - ``ret_valid``, ``ret_slot`` in
+     - 300
+     - 40
+     - 270 um of north strip and an eight-way fan-out
+   * - ``ret_data`` out
+     - 150
+     - -40
+     - Captured in the strip directly above the lane
+   * - ``rst_n``, ``cfg_*`` in
+     - 300
+     - 40
+     - Registers in the north strip
+   * - ``adm_credit``, ``pb_free``, ``done_count``, ``sts_error`` out
+     - 300
+     - -40
+     - Captured in the north strip
+   * - ``scan_in`` in, ``scan_out`` out
+     - 286
+     - 0 in, -40 out
+     - 40% of the period
+
+In ``shift`` every lane port has 4,000 ps.
+
+Clocking
+========
+
+The block sits between the scan engine and the join unit, whose clock trees
+are balanced to a common insertion delay, so our insertion is capped. The
+top-level tree is a scripted H-tree on M6 (horizontal) and M7 (vertical). It
+starts at ``clk`` in the middle of the north edge. Three levels of branches
+over the row of lanes end at one tap per lane, on the lane's clock pin in the
+middle of its north edge. Lanes 3 and 4 meet only at the root, and every pair
+of neighbours sits on different branches, so every boundary sees the full
+non-common path. The top's own registers take their clock from H-tree nodes
+through short trees that are balanced to the lanes' register arrival. The
+skew target covers all registers and macro clock pins, and the tap target
+covers the eight taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Budget
+     - Figure
+   * - Pin to H-tree root
+     - 40 ps
+   * - H-tree to taps
+     - 200 ps
+   * - Lane tree (pin to flops and macro clock pins)
+     - 300 ps
+   * - Margin to the insertion limit
+     - 100 ps
+
+Hold across boundaries
+----------------------
+
+Hold must close across every boundary: lane to lane on the row-ID chain, lane
+to top and top to lane. Below the branch point, the H-tree and the lane tree
+make a non-common clock path of about 500 ps at a boundary between
+neighbours. With 5% OCV on each side, that costs about 25 ps for the launch
+and 25 ps for the capture. Adding the 10 ps hold uncertainty and 20 ps of tap
+spread, a register-to-register path across a boundary needs about 80 ps of
+minimum delay at the fast corner. We design this into the port budgets rather
+than leave it to hold repair, because hold buffers must stay under 7% of cell
+area. The plan's review estimated them at 3 to 5% of lane cell area.
+
+Power
+=====
+
+The lane's grid uses M1 to M5, with its supply pins on M5. The top's grid has
+M1 and M2 rails and M5 straps in its two strips only, and M6 to M9 over the
+whole die, with M6 at a 10.8 um pitch and M8 and M9 for power only. The top
+joins each lane's M5 pins and its strips' straps from M6.
+
+The static IR drop limit per rail is shared, because the drops of the two
+levels add. A lane may drop 1% and the top 2%, measured from the bump
+sites on M9 whose pitch the integration notes give.
+
+Each macro is taken at 3 mW, which is an estimate because the macro model has
+no power data. That puts the macros at 48 mW a lane and 384 mW for the block.
+Cell power comes from the activity of the sustained workload run.
+
+Memories and synchronizers
+==========================
+
+Both sit behind wrappers. The RTL has no clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Wrapper
+     - Contents
+   * - ``tru_pb_ram``
+     - Page buffer bank (``fakeregfile_128x64``)
+   * - ``tru_win_ram``
+     - Slice bank (``fakeregfile_64x64``)
+   * - ``tru_sync``
+     - Two-flop synchronizer
+   * - ``tru_reset_sync``
+     - Three-flop reset synchronizer for both edges
+
+Scan flops have no asynchronous reset, so every flop outside the reset
+synchronizers uses a synchronous reset. The macros have typical Liberty only,
+and sign-off derates them by 10%. Timing figures that depend on them are
+estimates.
+
+Protocol models
+===============
+
+The return link (tags, credits, out-of-order returns, line release and core
+reset) and the slot pipeline (admission credits, row-ID staging and write,
+prefetch, value write, completion, retire read and reuse) are model-checked in
+Murphi, at the smallest size where requests collide, with only the stalls and
+priorities stated here. The document Protocol models describes both models,
+what they leave out and what they found. The rules they added are in this
+specification: the oldest-batch rule for row-ID writes and the prefetch that
+uses the written pointer of the previous clock edge (section Slot window),
+the least safe reuse margin of 2 cycles, of which the top keeps 3 (section
+Slot reuse), and IDLE only after the credit path from the last release has
+emptied (interface specification, section Commands and stream life cycle).
+Each counterexample is a testbench case.
+
+Open points
+===========
+
+* The requirement asks for one tuple a cycle as long as no column trails the
+  leader by more than 512 rows. The usable window is 501 slots, so a column
+  that trails by more than that stalls admission. Either the requirement is
+  read as the usable window, or the window grows.
+
+* Short batches and short runs lower the sustained rate, as the sections
+  Slot window and Lane rate with short runs show. Whether the scan engine
+  sends short batches back to back for long stretches, and how short the
+  runs of real columns are, is not stated.
+
+Targets
+=======
+
+All targets hold at SS, 0.63 V and 100 C unless noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Core clock
+     - 1.4 GHz (714 ps) in ``func``
+   * - APB clock
+     - 100 MHz, asynchronous
+   * - Scan shift
+     - 100 MHz on both clocks in ``shift``
+   * - Setup uncertainty
+     - 21 ps
+   * - Hold uncertainty
+     - 10 ps, checked at SS and FF
+   * - On-chip variation
+     - 5%
+   * - Insertion delay
+     - At most 640 ps from the block clock pin to every flop and SRAM clock
+       pin
+   * - Skew
+     - Within 120 ps
+   * - H-tree tap arrivals
+     - Within 20 ps of each other
+   * - Hold buffers
+     - Under 7% of cell area
+   * - Port budgets
+     - Memory request and return on the south edge, row-ID input on the west
+       edge, tuple output on the east edge and APB on the north edge, as
+       listed in the interface specification, section Top-level ports
+   * - Outline
+     - 2:1 rectangle, long side south
+   * - Partition utilization
+     - 63%
+   * - Channels between partitions
+     - At most 12 um, plain
+   * - Routing layers
+     - Partitions M1 to M5, top up to M7, M8 and M9 for power only
+   * - SLVT cells
+     - At most 32% of cells
+   * - Static IR drop
+     - Within 3% per rail, each macro taken at 3 mW
+   * - Sustained output
+     - One tuple a cycle (1.4 G tuples/s), with no column trailing the
+       leader by more than 512 rows
+   * - Retire path
+     - At most 8 cycles, decision to tuple register
