@@ -23,9 +23,10 @@ log="$BUILD_DIR/xcheck.log"
 status=0
 "$SIM" sim -f "$list" --top tru_xcheck_tb --timescale 1ns/1ps --threads "$THREADS" --build-threads "$THREADS" \
   --seed 1 +period_ns=0.714 > "$log" 2>&1 || status=$?
-grep -E 'XCHECK' "$log"
-grep -E '^ERROR' "$log" | grep -v 'tru_xcheck_tb' | sed 's/ at .*//; s/ of line .*//; s/ of address .*//' | sort | uniq -c
-grep -E '^ERROR: tb/tru_xcheck_tb' "$log" | head -10
+# summaries only: a clean log has no ERROR lines, which grep reports as a failure
+grep -E 'XCHECK' "$log" || true
+grep -E '^ERROR' "$log" | grep -v 'tru_xcheck_tb' | sed 's/ at .*//; s/ of line .*//; s/ of address .*//' | sort | uniq -c || true
+grep -E '^ERROR: tb/tru_xcheck_tb' "$log" | head -10 || true
 if [ "$status" -ne 0 ] || ! grep -q '^XCHECK PASS' "$log"; then
   echo "xcheck: FAIL (exit $status, log $log)"
   exit 1
