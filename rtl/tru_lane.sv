@@ -68,6 +68,22 @@ module tru_lane
 
   assign reset = !rst_n_q;
 
+  // assertion enable
+  // The checks wait until a reset has loaded this key, because a random start state holds garbage until the
+  // reset reaches the lane, and matches the key only once in 65536 starts.
+  localparam logic [15:0] RESET_KEY = 16'hA5C3;
+
+  logic [15:0] reset_key;
+  logic        checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_key <= RESET_KEY;
+    end
+  end
+
+  assign checking = !reset && reset_key == RESET_KEY;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       start <= 1'b0;
@@ -139,6 +155,7 @@ module tru_lane
   ) u_pbuf (
     .clk          (clk),
     .reset        (reset),
+    .check_enable (checking),
     .start        (start),
     .drain        (drain || error_any),
     .mrsp_valid   (mrsp_valid),
@@ -248,10 +265,8 @@ module tru_lane
     .overflow     (staging_overflow)
   );
 
-  // The pin is checked as well, because the registered reset is still unknown in the first cycle
-  // of a simulation from a random state.
   always_ff @(posedge clk) begin
-    if (rst_n && !reset) begin
+    if (checking) begin
       assert (!staging_overflow)
         else $error("tru_lane: row-ID staging buffer overflow");
     end
@@ -266,6 +281,7 @@ module tru_lane
   tru_lane_slice u_slice (
     .clk          (clk),
     .reset        (reset),
+    .check_enable (checking),
     .value_write  (value_write),
     .value_addr   (value_addr),
     .value_data   (value_data),

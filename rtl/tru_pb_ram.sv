@@ -1,6 +1,7 @@
 // Page-buffer bank: 128 lines of 64 bits, one write and one read port
 module tru_pb_ram (
   input  logic        clk,
+  input  logic        check_enable,
   input  logic        write_enable,
   input  logic [6:0]  write_addr,
   input  logic [63:0] write_data,
@@ -21,10 +22,13 @@ module tru_pb_ram (
     .rdata_out (read_data)
   );
 
-  // the macro gives no defined data for a read and a write of one address in one cycle
+  // The macro gives no defined data for a read and a write of one address in one cycle. The check waits for
+  // check_enable because the enables are unknown or random until the owner's reset has acted.
   always_ff @(posedge clk) begin
-    assert (!(write_enable && read_enable && write_addr == read_addr))
-      else $error("tru_pb_ram: read and write of line %0d in one cycle", write_addr);
+    if (check_enable) begin
+      assert (!(write_enable && read_enable && write_addr == read_addr))
+        else $error("tru_pb_ram: read and write of line %0d in one cycle", write_addr);
+    end
   end
 
 endmodule

@@ -11,6 +11,7 @@ module tru_lane_pbuf
 (
   input  logic                               clk,
   input  logic                               reset,
+  input  logic                               check_enable,
   input  logic                               start,
   input  logic                               drain,
 
@@ -116,6 +117,7 @@ module tru_lane_pbuf
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     tru_pb_ram u_ram (
       .clk          (clk),
+      .check_enable (check_enable),
       .write_enable (return_write),
       .write_addr   (return_tag),
       .write_data   (return_data[64*bank +: 64]),

@@ -4,6 +4,7 @@ module tru_lane_slice
 (
   input  logic                        clk,
   input  logic                        reset,
+  input  logic                        check_enable,
 
   input  logic [7:0]                  value_write,
   input  logic [7:0][SLOT_W-4:0]      value_addr,
@@ -63,6 +64,7 @@ module tru_lane_slice
 
     tru_win_ram u_ram (
       .clk          (clk),
+      .check_enable (check_enable),
       .write_enable (write_enable),
       .write_addr   (write_addr),
       .write_data   (write_data),

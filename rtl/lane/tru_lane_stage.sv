@@ -32,6 +32,8 @@ module tru_lane_stage
   // bank through a 4:1 select only.
   logic [ENTRIES-1:0]            entry_valid;
   logic [SLOT_W-1:0]             entry_slot [ENTRIES];
+  logic [SLOT_W-4:0]             entry_addr_next [ENTRIES];
+  logic [7:0]                    entry_wrap [ENTRIES];
   logic [COUNT_W-1:0]            entry_count [ENTRIES];
   logic [7:0][ROW_W-1:0]         entry_row [ENTRIES];
   logic [7:0]                    entry_done [ENTRIES];
@@ -39,8 +41,11 @@ module tru_lane_stage
   logic [1:0]                    tail;
 
   // batch rotated into bank order
+  // Banks below the first slot's bank take the next bank address. The increment and the wrap flags
+  // are stored with the batch to keep the carry off the path from the head into the bank write ports.
   logic [7:0][ROW_W-1:0] batch_bank_row;
   logic [7:0]            batch_bank_done;
+  logic [7:0]            batch_wrap;
 
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
@@ -48,6 +53,7 @@ module tru_lane_stage
       row = 3'(bank) - batch_slot[2:0];
       batch_bank_row[bank] = batch_row[ROW_W*row +: ROW_W];
       batch_bank_done[bank] = COUNT_W'(row) >= batch_count;
+      batch_wrap[bank] = 3'(bank) < batch_slot[2:0];
     end
   end
 
@@ -65,7 +71,7 @@ module tru_lane_stage
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       row_write[bank] = head_valid && active && !value_busy[bank] && !head_done[bank];
-      row_addr[bank] = head_slot[SLOT_W-1:3] + (SLOT_W-3)'(3'(bank) < head_slot[2:0]);
+      row_addr[bank] = entry_wrap[head][bank] ? entry_addr_next[head] : head_slot[SLOT_W-1:3];
       row_data[bank] = entry_row[head][bank];
     end
     done_next = head_done | row_write;
@@ -110,6 +116,8 @@ module tru_lane_stage
     end
     if (batch_valid) begin
       entry_slot[tail] <= batch_slot;
+      entry_addr_next[tail] <= batch_slot[SLOT_W-1:3] + 1'b1;
+      entry_wrap[tail] <= batch_wrap;
       entry_count[tail] <= batch_count;
       entry_row[tail] <= batch_bank_row;
       entry_done[tail] <= batch_bank_done;

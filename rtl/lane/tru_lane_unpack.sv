@@ -1,8 +1,9 @@
 // Unpacker of one lane.
 // The taken rows lie within one line width from the first row's word, and each 64-bit word column of
 // that window comes from one queued line. The first stage selects the window and each row's word,
-// the second shifts the value down to bit 0 and masks it to the width (or takes the repeat value),
-// and the third writes each value into its bank and reports the slots as done at the same edge.
+// the second shifts the value down to bit 0 and masks it to the width (or takes the repeat value)
+// and decides each bank's write, and the third writes each value into its bank and reports the
+// slots as done at the same edge.
 module tru_lane_unpack
   import tru_pkg::*;
 #(
@@ -82,7 +83,6 @@ module tru_lane_unpack
 
   logic               value_valid;
   logic [COUNT_W-1:0] value_count;
-  logic [SLOT_W-1:0]  value_slot;
   logic [63:0]        value [M];
 
   always_ff @(posedge clk) begin
@@ -95,7 +95,6 @@ module tru_lane_unpack
 
   always_ff @(posedge clk) begin
     value_count <= word_count;
-    value_slot <= word_slot;
     for (int position = 0; position < M; position++) begin
       if (word_repeat) begin
         value[position] <= word_value;
@@ -106,16 +105,36 @@ module tru_lane_unpack
   end
 
   // bank write, row i of the group in bank (slot + i) mod 8
-  logic [2:0] position [8];
+  // The write enables, addresses and row selects are registered per bank, because the enable also
+  // steers the slice's write select and the staging buffer's row writes into the macro inputs.
+  logic [7:0][2:0] bank_row;
+
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      value_write <= '0;
+    end else begin
+      for (int bank = 0; bank < 8; bank++) begin
+        logic [2:0] position;
+        position = 3'(bank) - word_slot[2:0];
+        value_write[bank] <= word_valid && active && COUNT_W'(position) < word_count;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 8; bank++) begin
+      logic [2:0] position;
+      position = 3'(bank) - word_slot[2:0];
+      value_addr[bank] <= word_slot[SLOT_W-1:3] + (SLOT_W-3)'(3'(bank) < word_slot[2:0]);
+      bank_row[bank] <= position;
+    end
+  end
 
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      position[bank] = 3'(bank) - value_slot[2:0];
-      value_write[bank] = value_valid && COUNT_W'(position[bank]) < value_count;
-      value_addr[bank] = value_slot[SLOT_W-1:3] + (SLOT_W-3)'(3'(bank) < value_slot[2:0]);
       value_data[bank] = '0;
       for (int row = 0; row < M; row++) begin
-        if (position[bank] == 3'(row)) begin
+        if (bank_row[bank] == 3'(row)) begin
           value_data[bank] = value[row];
         end
       end
