@@ -10,8 +10,18 @@ include tools/tools.mk
 -include flow/top.mk
 -include model/model.mk
 
-.PHONY: help
+.PHONY: help ci check-floorplan
 help:
 	@echo "lane:  make lane-synth | lane-floorplan | lane-abstract | lane-place | lane-early"
 	@echo "top:   make top-place | ..."
 	@echo "bench: make bench | xcheck;  models: make model"
+	@echo "ci:    make ci (every check of a landing)"
+
+# every check of a landing: sign-off of the RTL and testbench, the flow of both levels, early sign-off, floorplan
+ci:
+	bash scripts/ci.sh
+
+check-floorplan:
+	python3 scripts/check_floorplan.py lane $(BUILD)/lane/3_3_place.def
+	python3 scripts/check_floorplan.py top $(BUILD)/top/5_place.def
+	bash scripts/check_floorplan_fails.sh $(BUILD)/lane/3_3_place.def
