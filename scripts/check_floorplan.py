@@ -16,6 +16,9 @@ UTILIZATION_TOLERANCE = 3.0
 CHANNEL_MAX_UM = 12.0
 TOP_LAYER = {"lane": "M5", "top": "M7"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+# Lanes stand R0 in the top. A register file may be mirrored about its vertical axis (MY, DEF FN) so that its
+# pins face a channel, but never turned upside down, which would put its supply pins out of step with the rows.
+ORIENTATIONS = {"lane": {"N", "FN"}, "top": {"N"}}
 SUPPLY_LAYER = {"lane": "M5", "top": "M9"}
 SCAN_CHAINS = {"lane": 4, "top": 36}
 FILL_OR_DECAP = re.compile(r"^(FILLER|DECAP|FILLERxp)", re.I)
@@ -87,7 +90,7 @@ class Def:
 
 
 def lef_sizes(paths):
-    sizes, classes = {}, {}
+    sizes, classes, outputs = {}, {}, {}
     for path in paths:
         text = Path(path).read_text(errors="replace")
         for match in re.finditer(r"MACRO (\S+)(.*?)END \1", text, re.S):
@@ -96,7 +99,8 @@ def lef_sizes(paths):
             if size:
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
                 classes[match.group(1)] = kind.group(1) if kind else "CORE"
-    return sizes, classes
+            outputs[match.group(1)] = set(re.findall(r"PIN (\S+)\s+DIRECTION OUTPUT", match.group(2)))
+    return sizes, classes, outputs
 
 
 class Report:
@@ -145,7 +149,7 @@ def main(argv):
         lefs.append(lane_lef)
     missing = [str(path) for path in lefs if not path.exists()]
     report.check("views", not missing, "all LEFs read" if not missing else f"missing {missing}")
-    sizes, classes = lef_sizes([path for path in lefs if path.exists()])
+    sizes, classes, outputs = lef_sizes([path for path in lefs if path.exists()])
     dbu = design.dbu
     x0, y0, x1, y1 = design.die
     width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
@@ -155,8 +159,10 @@ def main(argv):
     report.check("placed", not unplaced, f"{len(design.components)} instances, {len(unplaced)} unplaced")
     blocks = {name: (master, place) for name, (master, place) in design.components.items()
               if classes.get(master) == "BLOCK"}
-    wrong = sorted(f"{name} {place[3]}" for name, (master, place) in blocks.items() if place and place[3] != "N")
-    report.check("macro orientation", not wrong and blocks, f"{len(blocks)} blocks, all R0" if not wrong else f"not R0: {wrong[:5]}")
+    allowed = ORIENTATIONS[level]
+    wrong = sorted(f"{name} {place[3]}" for name, (master, place) in blocks.items() if place and place[3] not in allowed)
+    report.check("macro orientation", not wrong and blocks,
+                 f"{len(blocks)} blocks, all in {sorted(allowed)}" if not wrong else f"not in {sorted(allowed)}: {wrong[:5]}")
     unknown = sorted({master for master, _ in design.components.values() if master not in sizes})
     report.check("masters", not unknown, "every master has a LEF size" if not unknown else f"unknown {unknown[:5]}")
 
@@ -242,7 +248,7 @@ def main(argv):
             if inst == "PIN":
                 continue
             master = design.components.get(inst, ("", None))[0]
-            if pin in OUTPUT_PINS or (classes.get(master) == "BLOCK" and pin.startswith("rdata_out")):
+            if pin in OUTPUT_PINS or pin in outputs.get(master, ()):
                 driver_of[net] = (inst, pin)
             pins_of_net.setdefault((inst, pin), net)
     port_net = {}
@@ -256,6 +262,7 @@ def main(argv):
     seen, broken = set(), []
     chains = SCAN_CHAINS[level]
     lengths = []
+    segments = 0
     for index in range(chains):
         net = port_net.get(f"scan_out[{index}]")
         length, steps = 0, 0
@@ -280,6 +287,10 @@ def main(argv):
                 net = pins_of_net.get((inst, "SI"))
             elif PASS_THROUGH.match(master):
                 net = pins_of_net.get((inst, "A"))
+            elif master == "tru_lane" and re.fullmatch(r"scan_out\[\d+\]", pin):
+                # the lane's own chains are checked at its level
+                segments += 1
+                net = pins_of_net.get((inst, pin.replace("scan_out", "scan_in")))
             else:
                 broken.append(f"chain {index}: stops at {inst} ({master})")
                 net = None
@@ -290,7 +301,7 @@ def main(argv):
         lengths.append(length)
     off = sorted(scan_flops - seen)
     report.check("scan chains", not broken and not off and not plain_flops,
-                 f"{chains} chains, lengths {min(lengths)} to {max(lengths)}, {len(seen)} scan flops" if not broken and not off and not plain_flops
+                 f"{chains} chains, lengths {min(lengths)} to {max(lengths)}, {len(seen)} scan flops, {segments} lane segments" if not broken and not off and not plain_flops
                  else f"{broken[:3]} {len(off)} scan flops off chains, {len(plain_flops)} plain flops, e.g. {sorted(plain_flops)[:3]}")
 
     print(f"floorplan: {report.passed} passed, {report.failed} failed")
