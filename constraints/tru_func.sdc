@@ -46,12 +46,26 @@ set_input_delay {*}$apb -min 0 [get_ports {paddr psel penable pwrite pwdata}]
 set_output_delay {*}$apb -max 4000 [get_ports {prdata pready pslverr}]
 set_output_delay {*}$apb -min 0 [get_ports {prdata pready pslverr}]
 
-# Scan ports, 40% of the core period
+# Scan ports, 40% of their clock's period
+# Chain 35 holds the APB flops, so its two ports count from pclk; every other
+# chain runs on clk.
+set core_chains {}
+for {set chain 0} {$chain < 35} {incr chain} {
+    lappend core_chains $chain
+}
+set core_scan_inputs [get_ports [concat scan_en [lmap chain $core_chains { format {scan_in[%d]} $chain }]]]
+set core_scan_outputs [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
 set scan_budget [expr {0.4 * 714}]
-set_input_delay {*}$core -max $scan_budget [get_ports {scan_en scan_in}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in}]
-set_output_delay {*}$core -max $scan_budget [get_ports scan_out]
-set_output_delay {*}$core -min 0 [get_ports scan_out]
+set_input_delay {*}$core -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+
+set apb_scan_budget [expr {0.4 * 10000}]
+set_input_delay {*}$apb -max $apb_scan_budget [get_ports {scan_in[35]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$apb -max $apb_scan_budget [get_ports {scan_out[35]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[35]}]
 
 # APB to core crossings
 # Commands and status cross in a request and acknowledge handshake through

@@ -25,10 +25,17 @@ set apb [at_mean_arrival pclk]
 
 # Every port takes 40% of the 10 ns period outside the block
 set budget [expr {0.4 * 10000}]
-set apb_inputs [get_ports {paddr psel penable pwrite pwdata}]
-set apb_outputs [get_ports {prdata pready pslverr}]
-set core_inputs [get_ports {scan_en scan_in rid_* mreq_* mrsp_* tup_*} -filter "direction == input"]
-set core_outputs [get_ports {scan_out rid_* mreq_* mrsp_* tup_*} -filter "direction == output"]
+# Chain 35 holds the APB flops, so its two ports count from pclk.
+set core_chains {}
+for {set chain 0} {$chain < 35} {incr chain} {
+    lappend core_chains $chain
+}
+set apb_inputs [get_ports {paddr psel penable pwrite pwdata scan_in[35]}]
+set apb_outputs [get_ports {prdata pready pslverr scan_out[35]}]
+set core_inputs [get_ports [concat scan_en [lmap chain $core_chains { format {scan_in[%d]} $chain }]]]
+lappend core_inputs {*}[get_ports {rid_* mreq_* mrsp_* tup_*} -filter "direction == input"]
+set core_outputs [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
+lappend core_outputs {*}[get_ports {rid_* mreq_* mrsp_* tup_*} -filter "direction == output"]
 
 set_input_delay {*}$core -max $budget $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs

@@ -31,6 +31,7 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "tru_lane"
 lef = "$lane/abstract/tru_lane.lef"
+lib = { slow = "$lane/views/tru_lane_SS.lib", typical = "$lane/views/tru_lane_TT.lib", fast = "$lane/views/tru_lane_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,10 +1,12 @@
-# Top placement: port buffers, the top's cells in the strips, electrical repair
+# Top placement: port buffers, the top's cells in the strips, scan chains, electrical repair
 
 source flow/top/views.tcl
+source flow/common/checks.tcl
 read_asap7_libs SS [lane_libs SS]
-read_db $::env(TOP_BUILD)/4_grid.odb
-read_sdc constraints/tru_func.sdc
+read_db $::env(TOP_BUILD)/4_scan.odb
+read_checked_sdc constraints/tru_func.sdc
 set_wire_values
+set_routing_layers -signal M2-M7 -clock M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN*}
 
 set block [ord::get_db_block]
@@ -140,6 +142,7 @@ foreach name [dict keys $south_members] {
 }
 puts "south strip: [dict size $south_members] cells"
 
+
 # Cells outside the fence that end up south of the middle of the lane band:
 # the global placer leaves some at the foot of the band beside their south
 # loads, and buffers that repair adds join no group. A repair buffer wired to
@@ -204,6 +207,140 @@ proc settle_strays {join} {
 global_placement -routability_driven -density 0.6
 settle_strays 0
 
+# Scan chains 32 to 35, stitched by location
+# The APB flops run on pclk and take chain 35 alone, so that no chain changes
+# clock without a lockup latch. The core flops make chains 32 to 34 in three
+# stripes, west to east. The middle chain also takes the south strip's flops
+# halfway along, so only it crosses the lane band, twice, and both ends of
+# every chain stay near the scan pins.
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+# Bands of four rows, taken west to east and east to west in turn, north first
+proc serpentine {flops} {
+    set band [ord::microns_to_dbu 1.08]
+    set keyed {}
+    foreach flop $flops {
+        lassign $flop inst x y
+        set row_band [expr {-($y / $band)}]
+        lappend keyed [list $row_band [expr {$row_band % 2 ? -$x : $x}] $flop]
+    }
+    lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+}
+
+set core_north {}
+set core_south {}
+set apb_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    switch [clock_port $inst] {
+        pclk { lappend apb_flops $flop }
+        clk {
+            if {[lindex $flop 2] < $band_middle} {
+                lappend core_south $flop
+            } else {
+                lappend core_north $flop
+            }
+        }
+        default { error "scan flop [$inst getName] is on neither clk nor pclk" }
+    }
+}
+
+set per_chain [expr {int(ceil(([llength $core_north] + [llength $core_south]) / 3.0))}]
+set by_x [lsort -integer -index 1 $core_north]
+set middle_end [expr {2 * $per_chain - [llength $core_south]}]
+set middle [serpentine [lrange $by_x $per_chain [expr {$middle_end - 1}]]]
+set half [expr {[llength $middle] / 2}]
+set chains [dict create \
+    32 [serpentine [lrange $by_x 0 [expr {$per_chain - 1}]]] \
+    33 [concat [lrange $middle 0 [expr {$half - 1}]] [lsort -integer -index 1 $core_south] [lrange $middle $half end]] \
+    34 [serpentine [lrange $by_x $middle_end end]] \
+    35 [serpentine $apb_flops]]
+
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+dict for {chain order} $chains {
+    # A synchronizer's first stage never ends a chain: its output would reach
+    # scan_out unqualified.
+    if {[string match *_sync.stage1* [[lindex $order end 0] getName]]} {
+        set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+    }
+
+    # scan_in has no load yet, so it gets its port buffer here, beside its pin.
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set port_net [$port getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in_$chain"]
+        $port connect $port_net
+    }
+    set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [expr {[$die yMax] - [ord::microns_to_dbu 1.08]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $port_net
+    set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+    [$buffer findITerm Y] connect $previous
+
+    foreach flop $order {
+        set inst [lindex $flop 0]
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+
+    # scan_out is driven through buffers from a tie cell; the last buffer
+    # takes the chain's end instead.
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    while {1} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            error "scan_out\[$chain\] is driven by [$driver getName], not a buffer"
+        }
+        set net [[$driver findITerm A] getNet]
+        set source [[$net getFirstOutput] getInst]
+        if {[string match TIE* [[$source getMaster] getName]]} break
+    }
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $previous
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $source
+        odb::dbNet_destroy $net
+    }
+    puts "scan chain $chain: [llength $order] flops"
+}
+
+# scan_en relay
+# The strip's scan flops take their enable from one buffer inside the fence,
+# at their centre. Without it repair drives them from the north strip, across
+# the lanes, and their slew fails the limit. It comes after global placement
+# so that the enable net does not pull the strip together.
+set south_enables {}
+set enable_x 0
+foreach inst [$south_group getInsts] {
+    set enable [$inst findITerm SE]
+    if {$enable ne "NULL"} {
+        lappend south_enables [get_pins [$inst getName]/SE]
+        incr enable_x [lindex [$inst getLocation] 0]
+    }
+}
+set enable_x [expr {$enable_x / [llength $south_enables]}]
+set relay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $south_enables \
+    -buffer_name scan_en_south -net_name scan_en_south \
+    -location [list [ord::dbu_to_microns $enable_x] [expr {[ord::dbu_to_microns $band_bottom] / 2}]]]
+$south_group addInst [sta::sta_to_db_inst $relay]
+puts "scan_en relay in the south strip: [llength $south_enables] enables"
+
 # Band crossings
 # Over the lanes only M6 and M7 are free for the top, so a net with pins in
 # both strips is held to those layers; estimates and repair then see the
@@ -231,6 +368,9 @@ if {[llength $crossing_nets]} {
 }
 puts "nets across the lane band: [llength $crossing_nets]"
 estimate_parasitics -placement
+# scan_en is held constant in the SDC, so only a fan-out limit gives its
+# thousands of enable pins a buffer tree.
+set_max_fanout 24 [current_design]
 repair_design
 global_connect
 
@@ -265,6 +405,8 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hol
 # registered free count up to the arbiter in the north strip
 report_checks -path_delay max -from [get_ports mreq_ready] -group_path_count 3 -fields {fanout cap slew} -digits 1 > $reports/place_request_ready.rpt
 report_checks -path_delay max -from [get_cells u_req_skid.free_entries*] -group_path_count 3 -fields {fanout cap slew} -digits 1 > $reports/place_request_space.rpt
+
+check_stage tru place $reports {constraints placement supply slack}
 
 write_db $::env(TOP_BUILD)/5_place.odb
 write_def $::env(TOP_BUILD)/5_place.def

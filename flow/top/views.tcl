@@ -25,3 +25,22 @@ proc set_wire_values {} {
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
 }
+
+# Slow and fast corners in one session, so that repair sees hold at both.
+# The kit holds two fast views of the SIMPLE cells; the older one is the one
+# the platform's own flow reads.
+proc read_repair_corners {} {
+    global platform
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach vt {RVT LVT SLVT} {
+            foreach group {INVBUF SIMPLE AO OA} {
+                read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+            }
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        }
+        foreach lib [lane_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}

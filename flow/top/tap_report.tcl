@@ -1,0 +1,113 @@
+# Clock arrivals at the H-tree taps and every register, and slack, one corner a session
+
+source flow/top/views.tcl
+source flow/top/clock.tcl
+set corner $::env(TAP_CORNER)
+set lane_views [lane_libs $corner]
+read_asap7_libs $corner $lane_views
+read_db $::env(TAP_DB)
+set ::clock_tree_built 1
+read_sdc constraints/tru_func.sdc
+set_propagated_clock [all_clocks]
+set_wire_values
+if {[info exists ::env(TAP_SPEF)] && [file exists $::env(TAP_SPEF)]} {
+    read_spef $::env(TAP_SPEF)
+    set wires "extracted"
+} else {
+    estimate_parasitics -placement
+    set wires "placement estimate"
+}
+
+# The lane's internal latency comes from its view where one exists, else
+# from the lane's clock tree figure or the plan's budget.
+# Without a view the lane's figure holds at SS only.
+set lane_source "no lane view, figure for SS"
+set lane_latency $::env(LANE_LATENCY)
+if {$corner ne "SS"} {
+    set lane_latency ""
+    set lane_source "no lane view at $corner"
+}
+set view_latency [lane_view_latency $lane_views]
+if {$view_latency ne ""} {
+    set lane_latency $view_latency
+    set lane_source "lane view"
+} elseif {[llength $lane_views]} {
+    set lane_source "lane view without a tree arc"
+}
+
+proc arrival {pin} {
+    get_property $pin arrival_max_rise
+}
+
+proc stats {values} {
+    set sorted [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    list [lindex $sorted 0] $mean [lindex $sorted end]
+}
+
+set report [open $::env(TOP_BUILD)/reports/taps_$corner.rpt w]
+puts $report "Corner $corner, $wires wires, clk rising, late arrivals in ps"
+puts $report ""
+
+# Pin to root
+set root_arrival [arrival [get_pins htree_root/A]]
+puts $report [format "%-22s %8.1f" "clk pin to root" $root_arrival]
+puts $report ""
+
+# Taps
+puts $report [format "%-22s %8s %10s" "tap" "arrival" "registers"]
+set taps {}
+foreach lane [lsort -dictionary [lmap cell [get_cells -filter "ref_name == tru_lane"] { get_full_name $cell }]] {
+    set pin [get_pins $lane/clk]
+    set tap [arrival $pin]
+    lappend taps $tap
+    if {$lane_latency eq ""} {
+        puts $report [format "%-22s %8.1f %10s" $lane/clk $tap "-"]
+    } else {
+        lappend lane_registers [expr {$tap + $lane_latency}]
+        puts $report [format "%-22s %8.1f %10.1f" $lane/clk $tap [expr {$tap + $lane_latency}]]
+    }
+}
+lassign [stats $taps] first mean last
+puts $report [format "%-22s %8.1f" "tap spread" [expr {$last - $first}]]
+puts $report "lane internal latency: [expr {$lane_latency eq {} ? {unknown} : "$lane_latency ps"}] ($lane_source)"
+puts $report ""
+
+# Top registers by tree root
+puts $report [format "%-22s %6s %8s %8s %8s" "top tree" "flops" "first" "mean" "last"]
+set all_top {}
+foreach clock {clk pclk} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "tru_lane"} continue
+        dict lappend by_clock $clock [arrival $pin]
+    }
+}
+set block [ord::get_db_block]
+set roots [lmap inst [$block getInsts] {
+    if {![regexp {^top_clock_(north|relay)_[0-9]+$} [$inst getName]]} continue
+    $inst getName
+}]
+foreach net [lsort -dictionary $roots] {
+    set root [$block findInst $net]
+    set sinks [clock_sinks $root]
+    if {![llength $sinks]} continue
+    set values [lmap pin $sinks { arrival $pin }]
+    lassign [stats $values] first mean last
+    puts $report [format "%-22s %6d %8.1f %8.1f %8.1f" $net [llength $values] $first $mean $last]
+}
+puts $report ""
+
+# Insertion from the clk pin to every register, lanes' registers included
+set lane_registers [expr {[info exists lane_registers] ? $lane_registers : {}}]
+set core [concat [dict get $by_clock clk] $lane_registers]
+lassign [stats $core] first mean last
+puts $report [format "clk insertion: first %.1f, mean %.1f, last %.1f, skew %.1f (%d top flops, %d lanes)" \
+    $first $mean $last [expr {$last - $first}] [llength [dict get $by_clock clk]] [llength $lane_registers]]
+lassign [stats [dict get $by_clock pclk]] first mean last
+puts $report [format "pclk insertion: first %.1f, mean %.1f, last %.1f, skew %.1f (%d flops)" \
+    $first $mean $last [expr {$last - $first}] [llength [dict get $by_clock pclk]]]
+
+# Worst slack at this corner
+puts $report ""
+puts $report [format "worst setup slack %.1f ps, worst hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+close $report
