@@ -466,6 +466,12 @@ def case_review_r1(rng):
     streams.append(uniform_stream(rng, rows, first, [3] * 8, styles=["literal"] * 8,
                                   batches=make_batches(rng, rows, full=True),
                                   note="eight 64-bit literal columns, every 5th row"))
+    # Gaps of 9 to 20 rows put the next row one or two lines on, so the cursor must stop at a
+    # row two lines ahead even when its word lies below the first row's word.
+    first = 0x20_2000_0000
+    rows = pick_rows(rng, first, 768, {gap: 1 for gap in range(9, 21)})
+    streams.append(uniform_stream(rng, rows, first, [3] * 8, styles=["literal"] * 8,
+                                  note="eight 64-bit literal columns, gaps of 9 to 20 rows"))
     return streams
 
 
@@ -506,6 +512,10 @@ def case_review_r5(rng):
         rows = pick_rows(rng, first, 40, {1: 2, 3: 1})
         streams.append(uniform_stream(rng, rows, first, [3, 2, 1, 0, 3, 2, 1, 0],
                                       note="back to back stream %d" % index))
+    first = rng.getrandbits(39)
+    rows = pick_rows(rng, first, 300, {1: 25, 2: 5, 4000: 1})
+    streams.append(uniform_stream(rng, rows, first, [0, 1, 0, 1, 1, 0, 1, 0],
+                                  note="rows that skip whole pages"))
     return streams
 
 
@@ -609,6 +619,12 @@ def lines_short(column, rows):
     target.lines_field = 4
 
 
+def header_at_end(column, rows):
+    target = column.pages[2]
+    target.runs = [Run.repeat(3, 5), Run.repeat(3, 6), Run.literal(list(range(1, 41)))]
+    target.lines_field = 3
+
+
 def lines_long(column, rows):
     target = column.pages[2]
     target.lines_field = target.lines(width_bits(column.width_code)) + 2
@@ -640,6 +656,7 @@ DECODE_FAULTS = [
     ("PAGE: L = 1 in page 2 of column 2", set_lines_one),
     ("PAGE: a run ends past row N in page 2 of column 2", run_past_rows),
     ("PAGE: runs end past line L in page 2 of column 2", lines_short),
+    ("PAGE: a run header on line L in page 2 of column 2", header_at_end),
     ("PAGE: runs cover N rows in fewer lines than L in page 2 of column 2", lines_long),
     ("PAGE: last page of column 2 ends past COL_LENGTH", past_length),
     ("RUN: kind 0x41 in page 2 of column 2", bad_kind),
