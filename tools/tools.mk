@@ -25,3 +25,8 @@ SYNTH_SCRIPT = env THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH) $(SY
 # kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
+
+# GDS merge and pictures, with the open tools
+GDS_MERGE   ?= klayout -zz
+PICTURE     ?= openroad
+PICTURE_RUN = $(PICTURE) -exit -no_init -no_splash -threads $(THREADS)
