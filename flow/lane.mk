@@ -1,4 +1,4 @@
-# Lane partition tru_lane: synthesis to placement
+# Lane partition tru_lane: synthesis to the routed layout, its views and sign-off
 
 LANE_DIR := $(BUILD)/lane
 LANE_STAMPS := $(LANE_DIR)/stamps
@@ -35,6 +35,23 @@ $(eval $(call lane_stamp,place_initial,flow/lane/place_initial.tcl $(LANE_COMMON
 $(eval $(call lane_stamp,scan_stitch,flow/lane/scan_stitch.tcl $(LANE_COMMON),$(LANE_DIR)/3_1_place_initial.odb,$(LAYOUT_RUN)))
 $(eval $(call lane_stamp,place,flow/lane/place.tcl $(LANE_COMMON) $(LANE_SDC),$(LANE_DIR)/3_2_scan_stitch.odb,$(LAYOUT_RUN)))
 $(eval $(call lane_stamp,place_report,flow/lane/place_report.tcl $(LANE_COMMON) $(LANE_SDC),$(LANE_DIR)/3_3_place.odb,$(LAYOUT_RUN)))
+
+LANE_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LANE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(LANE_MACRO_LEFS)
+LANE_GDS_INPUTS := $(LANE_CELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt
+LANE_TIMED := $(LANE_COMMON) flow/common/checks.tcl flow/lane/corners.tcl $(LANE_SDC)
+$(eval $(call lane_stamp,cts,flow/lane/cts.tcl $(LANE_TIMED),$(LANE_DIR)/3_3_place.odb,$(LAYOUT_RUN)))
+$(eval $(call lane_stamp,groute,flow/lane/groute.tcl $(LANE_TIMED),$(LANE_DIR)/4_1_cts.odb,$(LAYOUT_RUN)))
+$(eval $(call lane_stamp,route,flow/lane/route.tcl $(LANE_TIMED),$(LANE_DIR)/5_1_groute.odb,$(LAYOUT_RUN)))
+# A route stage that fails its checks leaves 5_2_route_unchecked.odb. LANE_ROUTED set to that file takes it on
+# to the final stage, the views and sign-off for a look at the rest, while lane-route and lane-ci still fail.
+LANE_ROUTED ?= $(LANE_DIR)/5_2_route.odb
+export LANE_ROUTED
+$(eval $(call lane_stamp,final,flow/lane/final.tcl $(LANE_TIMED),$(LANE_ROUTED),$(LAYOUT_RUN)))
+$(eval $(call lane_stamp,gds,$(LANE_GDS_INPUTS),$(LANE_DIR)/6_final.def,$(GDS_MERGE)))
+$(eval $(call lane_stamp,views,flow/lane/views.tcl $(LANE_TIMED),$(LANE_DIR)/6_final.odb,$(LAYOUT_RUN)))
+$(eval $(call lane_stamp,picture,flow/lane/picture.tcl,$(LANE_DIR)/6_final.def,$(PICTURE_RUN)))
 
 # run a layout stage: its script, a log, and the time it took
 lane_layout = mkdir -p $(LANE_DIR)/logs && /usr/bin/time -f '%e s' -o $(LANE_DIR)/logs/$(1).time \
@@ -77,18 +94,71 @@ $(LANE_DIR)/reports/place_timing.rpt: $(LANE_STAMPS)/place_report.sha
 	head -3 $@
 	head -1 $(LANE_DIR)/reports/place_area.rpt
 
-# 4 clock tree, 5 routing and 6 final views follow the same pattern once placement closes
+# 4 clock tree and repair
+$(LANE_DIR)/4_1_cts.odb: $(LANE_STAMPS)/cts.sha
+	$(call lane_layout,cts)
+	cat $(LANE_DIR)/reports/cts_hold.rpt
 
-.PHONY: lane-synth lane-floorplan lane-abstract lane-place lane-early lane-clean FORCE
+# 5 routing: global with repair and the antenna check, then detailed
+$(LANE_DIR)/5_1_groute.odb: $(LANE_STAMPS)/groute.sha
+	$(call lane_layout,groute)
+$(LANE_DIR)/5_2_route.odb: $(LANE_STAMPS)/route.sha
+	$(call lane_layout,route)
+
+# 6 fill, final database, netlist, parasitics and GDS
+$(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def &: $(LANE_STAMPS)/final.sha
+	$(call lane_layout,final)
+
+# The register files have no layout, so the merge lets their cells stay empty.
+$(LANE_DIR)/6_final.gds: $(LANE_STAMPS)/gds.sha
+	mkdir -p $(LANE_DIR)/gds
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(LANE_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(LANE_DIR)/gds/tru_lane.lyt
+	GDS_ALLOW_EMPTY='fakeregfile_.*' /usr/bin/time -f '%e s' -o $(LANE_DIR)/logs/gds.time \
+	  $(GDS_MERGE) -rd design_name=tru_lane -rd in_def=$(LANE_DIR)/6_final.def -rd in_files="$(LANE_CELL_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(LANE_DIR)/gds/tru_lane.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE_DIR)/logs/gds.log 2>&1 || { tail -20 $(LANE_DIR)/logs/gds.log; exit 1; }
+	grep -E 'WARNING|ERROR' $(LANE_DIR)/logs/gds.log || true
+
+# 7 views for the top, each corner in a session of its own
+LANE_CORNERS := SS TT FF
+$(LANE_DIR)/views/tru_lane.lef: $(LANE_STAMPS)/views.sha
+	mkdir -p $(LANE_DIR)/views $(LANE_DIR)/logs
+	for corner in $(LANE_CORNERS); do \
+	  LANE_CORNER=$$corner /usr/bin/time -f '%e s' -o $(LANE_DIR)/logs/views_$$corner.time \
+	    $(LAYOUT_RUN) flow/lane/views.tcl > $(LANE_DIR)/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LANE_DIR)/logs/views_$$corner.log; exit 1; }; \
+	  echo "view $(LANE_DIR)/views/tru_lane_$$corner.lib written $$(date -u '+%Y-%m-%d %H:%M UTC')" >> $(LANE_DIR)/STATUS; \
+	done
+	cat $(LANE_DIR)/views/insertion_SS.txt $(LANE_DIR)/views/insertion_FF.txt >> $(LANE_DIR)/STATUS
+	echo "abstract $@ of the routed lane written $$(date -u '+%Y-%m-%d %H:%M UTC')" >> $(LANE_DIR)/STATUS
+
+$(LANE_DIR)/lane.png: $(LANE_STAMPS)/picture.sha
+	QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/lane/picture.tcl > $(LANE_DIR)/logs/picture.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/picture.log; exit 1; }
+
+.PHONY: lane-synth lane-floorplan lane-abstract lane-place lane-cts lane-route lane-final lane-views lane-ci \
+        lane-signoff lane-early lane-clean FORCE
 FORCE:
 lane-synth: $(LANE_DIR)/1_synth.v
 lane-floorplan: $(LANE_DIR)/2_4_pdn.odb
 lane-abstract: $(LANE_DIR)/abstract/tru_lane.lef
 lane-place: $(LANE_DIR)/reports/place_timing.rpt
+lane-cts: $(LANE_DIR)/4_1_cts.odb
+lane-route: $(LANE_DIR)/5_2_route.odb
+lane-final: $(LANE_DIR)/6_final.gds $(LANE_DIR)/lane.png
+lane-views: $(LANE_DIR)/views/tru_lane.lef
+
+# Every stage from the clock tree on ends with its checks and writes no stage database when one fails, so the
+# flow stops there.
+lane-ci: lane-place lane-route lane-final lane-views
+
+lane-signoff: lane-final
+	signoff run signoff/tru_lane.toml --out $(BUILD)/signoff_lane -j $(THREADS)
 
 # constraints and taps on the placed lane
 lane-early: $(LANE_DIR)/3_3_place.odb
 	signoff run signoff/tru_lane.toml --early $(LANE_DIR)/3_3_place.def --out $(BUILD)/signoff_early_lane
 
 lane-clean:
-	rm -rf $(LANE_DIR)/stamps $(LANE_DIR)/*.odb $(LANE_DIR)/*.def $(LANE_DIR)/1_synth.v
+	rm -rf $(LANE_DIR)/stamps $(LANE_DIR)/*.odb $(LANE_DIR)/*.def $(LANE_DIR)/*.gds $(LANE_DIR)/1_synth.v $(LANE_DIR)/views

@@ -25,15 +25,27 @@ proc snap_down {value step} {
   expr {floor($value / $step + 1e-6) * $step}
 }
 
-# Columns: four banks a row, all R0, so their pins (left edge, M4) face west. The east bank is flush with the
-# core, and the rest of the width is split into equal channels west of each bank for pin access and hold buffers.
+# Columns: four banks a row, with their pins (left edge, M4) facing a channel. The prefetch and retire logic
+# that mixes the read data of all four columns gathers in the middle, so banks 1 and 2 both face the middle
+# channel (bank 1 mirrored, MY) and banks 0 and 1 stand back to back. The channel of bank 0 is at the west
+# edge, that of bank 3 between banks 2 and 3, and bank 3 is flush with the east edge of the core.
+# With all banks R0 and equal channels, the logic in the middle reached bank 1 round its corners: global
+# routing overflowed there, and with a wider middle channel detailed routing still left 1,906 violations at
+# those corners.
 set macro_width 8.36
 set site_width 0.054
-set channel [expr {($core_right - $core_left - 4 * $macro_width) / 4}]
+set side_channel 6.0
+set back_gap 1.0
+set free_width [expr {$core_right - $core_left - 4 * $macro_width}]
+set middle_channel [expr {$free_width - 2 * $side_channel - $back_gap}]
+set channels [list $side_channel $back_gap $middle_channel $side_channel]
+set orientations {R0 MY R0 R0}
 set column_x {}
+set x $core_left
 for {set column 0} {$column < 4} {incr column} {
-  set x [expr {$core_right - (4 - $column) * $macro_width - (3 - $column) * $channel}]
+  set x [expr {$x + [lindex $channels $column]}]
   lappend column_x [snap_down [expr {$x - $core_left}] $site_width]
+  set x [expr {$x + $macro_width}]
 }
 set column_x [lmap x $column_x {expr {$x + $core_left}}]
 
@@ -45,8 +57,11 @@ set row_step 2.16
 # the read data of all eight banks meet in the prefetch buffer and in the retire select next to the north pins.
 # Trial routes at placement found about 2,900 crowded gcells round the slice with a 6.48 um corridor and a
 # 10.8 um band above it, and about 110 with a 10.8 um corridor and a 21.6 um band.
+# The rest sat at the foot of the upper slice row, where the prefetch logic in one channel takes read data
+# from the banks on both sides and its wires have to go round the bank below the row. A 16.2 um corridor
+# took the short gcell edges there from 332 to 48 and the peak demand from 167% to 144%, at the same slack.
 set page_corridor 6.48
-set slice_corridor 10.8
+set slice_corridor 16.2
 set north_band 21.6
 
 # page buffer at the south, banks 0 to 3 in the lower row, above a band for the return registers
@@ -55,7 +70,7 @@ set page_bottom 8.64
 set page_y [list $page_bottom [expr {ceil(($page_bottom + 33.6 + $page_corridor) / $row_step) * $row_step}]]
 foreach name $page_banks {
   set bank [lsearch -exact $page_banks $name]
-  place_macro -macro_name $name -orientation R0 \
+  place_macro -macro_name $name -orientation [lindex $orientations [expr {$bank % 4}]] \
     -location [list [lindex $column_x [expr {$bank % 4}]] [lindex $page_y [expr {$bank / 4}]]]
 }
 
@@ -65,15 +80,42 @@ set slice_top [snap_down [expr {$core_top - $north_band - 28.0}] $row_step]
 set slice_y [list $slice_top [snap_down [expr {$slice_top - 28.0 - $slice_corridor}] $row_step]]
 foreach name $slice_banks {
   set bank [lsearch -exact $slice_banks $name]
-  place_macro -macro_name $name -orientation R0 \
+  place_macro -macro_name $name -orientation [lindex $orientations [expr {$bank % 4}]] \
     -location [list [lindex $column_x [expr {$bank % 4}]] [lindex $slice_y [expr {$bank / 4}]]]
 }
 
-puts "macros: [llength $page_banks] page-buffer banks, [llength $slice_banks] slice banks, channels [format %.2f $channel] um"
+puts "macros: [llength $page_banks] page-buffer banks, [llength $slice_banks] slice banks, channels [lmap width $channels {format %.2f $width}] um"
 
-# Rows stop 0.5 um beside and 0.54 um above and below each bank, which is the halo. Every row piece, also
+# Rows stop 0.5 um beside and 1.08 um above and below each bank, which is the halo. Every row piece, also
 # in the channels, begins and ends with a tap cell.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 0.5 -halo_width_y 0.54
+  -halo_width_x 0.5 -halo_width_y 1.08
+
+# Where a channel of the slice opens into a corridor or band, the wires of the channel turn into the rows
+# of horizontal tracks and detailed routing ran out of tracks. Soft blockages keep the placer out of the
+# lowest and highest 5 um of each slice channel. Repair and legalization may still put cells there.
+# With them the router left 451 violations in place of 1,007.
+set mouth 5.0
+set slice_rows {}
+foreach name $slice_banks {
+  set box [[$block findInst $name] getBBox]
+  dict lappend slice_rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+}
+dict for {bottom banks} $slice_rows {
+  set top [lindex $banks 0 2]
+  set edges [list [$core xMin]]
+  foreach bank [lsort -integer -index 0 $banks] {
+    lappend edges [lindex $bank 0] [lindex $bank 1]
+  }
+  lappend edges [$core xMax]
+  foreach {left right} $edges {
+    if {$right - $left < 2 * $dbu} continue
+    foreach {low high} [list [expr {$bottom - $dbu}] [expr {$bottom + round($mouth * $dbu)}] \
+                             [expr {$top - round($mouth * $dbu)}] [expr {$top + $dbu}]] {
+      set blockage [odb::dbBlockage_create $block [expr {$left + $dbu}] $low [expr {$right - $dbu}] $high]
+      $blockage setSoft
+    }
+  }
+}
 
 write_db $::env(LANE_DIR)/2_2_macros.odb
