@@ -12,7 +12,7 @@ BENCH_MACROS  = rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_64x64.v
 BENCH_RUNS    = $(shell $(bench_json) '[r.replace(" ", ",") for r in d["bench"]["plusargs"]]')
 BENCH_BIN     = $(BENCH_DIR)/obj/Vtru_tb
 
-.PHONY: bench bench-build bench-run bench-poppy xcheck
+.PHONY: bench bench-build bench-run bench-poppy xcheck scan-flush
 
 # Verilator, two states; random start states come from each run's plusargs
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_MACROS)
@@ -52,3 +52,7 @@ bench-poppy:
 # four-state check of the control outputs after reset
 xcheck:
 	BUILD_DIR=$(BENCH_DIR)/xcheck SIM=$(SIM) THREADS=$(BENCH_THREADS) tools/xcheck.sh
+
+# scan shift of the routed lane netlist
+scan-flush:
+	BUILD_DIR=$(BENCH_DIR)/scan SIM=$(SIM) THREADS=$(BENCH_THREADS) tools/scan_flush.sh $(BUILD)/lane/6_final.v
