@@ -33,7 +33,7 @@ signoff_step() {
 }
 
 # function: lock, design, testbench and mutants, beside the layout runs
-( step function signoff_step build/ci/function signoff/tru.toml -j 8 --only lock,design,bench,mutants
+( step function signoff_step build/ci/function signoff/tru.toml -j "${CI_JOBS:-8}" --only lock,design,bench,mutants
   echo "$passed $failed ${failures[*]}" > "$log_dir/function.result" ) &
 function_job=$!
 step lane-lock signoff_step build/ci/lane-lock signoff/tru_lane.toml --only lock,design
@@ -44,6 +44,9 @@ step xcheck bash tools/xcheck.sh
 # layout of both levels at full size, as far as the flow goes
 step lane-flow make lane-ci
 step top-flow make top-ci
+
+# scan shift through every chain of the routed lane
+step lane-scan make scan-flush
 
 # constraints and taps before routing
 step lane-early signoff_step build/ci/lane-early signoff/tru_lane.toml --early build/lane/3_3_place.def
