@@ -223,8 +223,8 @@ proc check_routed {} {
   }
 }
 
-# Violations in the router's DRC report
-proc check_drc {drc_report} {
+# Violations in the router's DRC report fail unless signoff/pending holds a row DESIGN:routing
+proc check_drc {design drc_report} {
   if {![file exists $drc_report]} {
     stage_fail "no DRC report at $drc_report"
     return
@@ -232,8 +232,11 @@ proc check_drc {drc_report} {
   set file [open $drc_report]
   set count [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
-  if {$count} {
-    stage_fail "$count router DRC violations in $drc_report"
+  set reason [pending_reason $design routing]
+  if {$count && $reason ne ""} {
+    puts "stage check: $count router DRC violations in $drc_report, open in signoff/pending ($design:routing $reason)"
+  } elseif {$count} {
+    stage_fail "$count router DRC violations in $drc_report, and signoff/pending has no $design:routing row"
   } else {
     puts "stage check: no router DRC violations"
   }
@@ -250,7 +253,7 @@ proc check_stage {design stage reports checks {drc_report ""}} {
       supply      { check_supply }
       slack       { check_slack $design $reports $stage }
       routed      { check_routed }
-      drc         { check_drc $drc_report }
+      drc         { check_drc $design $drc_report }
       default     { error "unknown stage check $check" }
     }
   }
