@@ -223,7 +223,25 @@ proc check_routed {} {
   }
 }
 
-# Violations in the router's DRC report fail unless signoff/pending holds a row DESIGN:routing
+# Violations in the router's DRC report fail unless signoff/pending holds a row DESIGN:routing:rules/*,
+# the sign-off items of broken routing rules. A plain DESIGN:routing row, which may stand for a missing final
+# database, does not excuse them.
+proc drc_pending_reason {design} {
+  set path signoff/pending
+  if {![file exists $path]} {
+    return ""
+  }
+  set file [open $path]
+  set rows [split [read $file] "\n"]
+  close $file
+  foreach row $rows {
+    if {[regexp {^(\S+)\s+(.*)$} $row -> key reason] && $key eq "$design:routing:rules/*"} {
+      return $reason
+    }
+  }
+  return ""
+}
+
 proc check_drc {design drc_report} {
   if {![file exists $drc_report]} {
     stage_fail "no DRC report at $drc_report"
@@ -232,11 +250,11 @@ proc check_drc {design drc_report} {
   set file [open $drc_report]
   set count [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
-  set reason [pending_reason $design routing]
+  set reason [drc_pending_reason $design]
   if {$count && $reason ne ""} {
-    puts "stage check: $count router DRC violations in $drc_report, open in signoff/pending ($design:routing $reason)"
+    puts "stage check: $count router DRC violations in $drc_report, open in signoff/pending ($design:routing:rules/* $reason)"
   } elseif {$count} {
-    stage_fail "$count router DRC violations in $drc_report, and signoff/pending has no $design:routing row"
+    stage_fail "$count router DRC violations in $drc_report, and signoff/pending has no $design:routing:rules/* row"
   } else {
     puts "stage check: no router DRC violations"
   }
