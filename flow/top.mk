@@ -14,11 +14,21 @@ LANE_LATENCY ?= 300
 TOP_LANE_LIB_SS = $(wildcard $(subst CORNER,SS,$(LANE_LIB)))
 TOP_LANE_LEF = $(wildcard $(LANE_LEF))
 
-TOP_COMMON = flow/top/views.tcl flow/common/platform.tcl flow/common/checks.tcl
+TOP_COMMON = flow/top/views.tcl flow/top/band.tcl flow/common/platform.tcl flow/common/checks.tcl
 TOP_RTL = rtl/tru_pkg.sv rtl/tru_sync.sv rtl/tru_reset_sync.sv $(sort $(wildcard rtl/top/*.sv)) rtl/tru_lane.sv rtl/tru.sv
 
+# Detailed routing waits in development runs until global routing is within
+# this share of the period at SS; empty routes every time.
+ROUTE_GATE ?= 0.05
+
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP_BUILD=$(TOP_BUILD) \
-          LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) TOP_NETLIST=$(TOP_NETLIST) LANE_LATENCY=$(LANE_LATENCY)
+          LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) TOP_NETLIST=$(TOP_NETLIST) LANE_LATENCY=$(LANE_LATENCY) \
+          ROUTE_GATE=$(ROUTE_GATE)
+
+# The stage checks pass negative slack only while signoff/pending holds a
+# tru:slack row, so a stage reruns when that row comes or goes. Its wording,
+# and the other rows, leave the stages alone.
+TOP_SLACK_ROW = $(shell grep -c '^tru:slack ' signoff/pending 2>/dev/null)
 
 # A stage reruns when the content of its inputs changes, not their dates. Each
 # stage depends only on a digest of its inputs, previous checkpoint included,
@@ -38,7 +48,7 @@ define top_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(TOP_BUILD)/logs/times.txt
 endef
 
-.PHONY: top-synth top-floorplan top-pins top-grid top-place top-htree top-cts top-taps top-groute top-route top-early top-ci FORCE
+.PHONY: top-picture top-synth top-floorplan top-pins top-grid top-place top-htree top-cts top-taps top-groute top-route top-early top-ci FORCE
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -91,7 +101,7 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/scan_swap.digest
 	$(call top_stage,scan_swap)
 
 $(TOP_BUILD)/place.digest: FORCE $(TOP_BUILD)/4_scan.odb
-	$(call top_digest,$(TOP_BUILD)/4_scan.odb flow/top/place.tcl $(TOP_COMMON) constraints/tru_func.sdc signoff/pending $(TOP_LANE_LIB_SS))
+	$(call top_digest,$(TOP_BUILD)/4_scan.odb flow/top/place.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_LIB_SS),slack row $(TOP_SLACK_ROW))
 
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/place.digest
 	$(call top_stage,place)
@@ -99,13 +109,13 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/place.digest
 $(TOP_BUILD)/5_place.def: $(TOP_BUILD)/5_place.odb
 
 $(TOP_BUILD)/htree.digest: FORCE $(TOP_BUILD)/5_place.odb
-	$(call top_digest,$(TOP_BUILD)/5_place.odb flow/top/htree.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_LIB_SS))
+	$(call top_digest,$(TOP_BUILD)/5_place.odb flow/top/htree.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_LIB_SS))
 
 $(TOP_BUILD)/6_1_htree.odb: $(TOP_BUILD)/htree.digest
 	$(call top_stage,htree)
 
 $(TOP_BUILD)/cts.digest: FORCE $(TOP_BUILD)/6_1_htree.odb
-	$(call top_digest,$(TOP_BUILD)/6_1_htree.odb flow/top/cts.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc constraints/tru_shift.sdc signoff/pending $(TOP_LANE_LIB_SS))
+	$(call top_digest,$(TOP_BUILD)/6_1_htree.odb flow/top/cts.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc constraints/tru_shift.sdc $(TOP_LANE_LIB_SS),slack row $(TOP_SLACK_ROW))
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/cts.digest
 	$(call top_stage,cts)
@@ -120,25 +130,51 @@ $(TOP_BUILD)/reports/taps.rpt: $(TOP_BUILD)/7_route.odb flow/top/tap_report.tcl 
 	cat $(TOP_BUILD)/reports/taps_SS.rpt $(TOP_BUILD)/reports/taps_FF.rpt > $@
 
 $(TOP_BUILD)/groute.digest: FORCE $(TOP_BUILD)/6_cts.odb
-	$(call top_digest,$(TOP_BUILD)/6_cts.odb flow/top/groute.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc signoff/pending $(TOP_LANE_LIB_SS))
+	$(call top_digest,$(TOP_BUILD)/6_cts.odb flow/top/groute.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_LIB_SS),slack row $(TOP_SLACK_ROW))
 
 $(TOP_BUILD)/7_1_groute.odb: $(TOP_BUILD)/groute.digest
 	$(call top_stage,groute)
 
 $(TOP_BUILD)/droute.digest: FORCE $(TOP_BUILD)/7_1_groute.odb
-	$(call top_digest,$(TOP_BUILD)/7_1_groute.odb flow/top/droute.tcl $(TOP_COMMON) constraints/tru_func.sdc signoff/pending $(TOP_LANE_LIB_SS))
+	$(call top_digest,$(TOP_BUILD)/7_1_groute.odb flow/top/droute.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_LIB_SS),slack row $(TOP_SLACK_ROW))
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/droute.digest
 	$(call top_stage,droute)
 
-# Constraints and taps on the placed top
-top-early: $(TOP_BUILD)/5_place.def
-	signoff run signoff/tru.toml -j $(THREADS) --early $< --out $(BUILD)/signoff_early_top
+# Picture of the routed top, with the open tools
+top-picture: $(TOP_BUILD)/top.png
 
-# CI: placement, then the early sign-off and the floorplan and scan check on
-# the placed top, then the later stages as far as their checks let them go
+$(TOP_BUILD)/top.png: $(TOP_BUILD)/7_route.odb flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD=$(TOP_BUILD) LANE_LEF=$(LANE_LEF) \
+	PICTURE_DEF=$(TOP_BUILD)/7_route.def $(PICTURE_RUN) flow/top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
+
+# Constraints and taps on the placed top
+TOP_EARLY_RUN = signoff run signoff/tru.toml -j $(THREADS) --early $(TOP_BUILD)/5_place.def --out $(BUILD)/signoff_early_top
+
+top-early: $(TOP_BUILD)/5_place.def
+	$(TOP_EARLY_RUN)
+
+# CI: the full-size flow through detailed routing, with the early sign-off on
+# the placed top beside the later stages (two tool jobs at a time). A stage stops CI only on
+# its own checks, and slack passes while signoff/pending lists tru:slack.
+TOP_CI_FIGURES = place: place_slack; htree: ; cts: cts_slack cts_hold; groute: groute_slack groute_overflow; route: droute_figures
+TOP_CI_EARLY = $(TOP_BUILD)/logs/early.log
+
 top-ci:
-	$(MAKE) top-place
-	$(MAKE) top-early
-	python3 scripts/check_floorplan.py top $(TOP_BUILD)/5_place.def
-	$(MAKE) top-taps
+	@set -o pipefail; reached=none; early=; \
+	show() { for report in $$(echo '$(TOP_CI_FIGURES)' | tr ';' '\n' | sed -n "s/^ *$$1: //p"); do \
+	           sed "s/^/  $$1: /" $(TOP_BUILD)/reports/$$report.rpt; done; }; \
+	stop() { echo "top-ci: FAIL at $$1 (last stage passed: $$reached)"; \
+	         [ -n "$$early" ] && kill $$early 2>/dev/null; exit 1; }; \
+	$(MAKE) --no-print-directory top-place || stop place; reached=place; show place; \
+	$(TOP_EARLY_RUN) > $(TOP_CI_EARLY) 2>&1 & early=$$!; \
+	python3 scripts/check_floorplan.py top $(TOP_BUILD)/5_place.def || stop floorplan-check; \
+	for stage in htree cts groute route; do \
+	  $(MAKE) --no-print-directory top-$$stage ROUTE_GATE= || stop $$stage; reached=$$stage; show $$stage; \
+	done; \
+	$(MAKE) --no-print-directory top-taps ROUTE_GATE= || stop taps; \
+	grep -h "^worst setup\|^tap spread\|^Corner" $(TOP_BUILD)/reports/taps.rpt | sed 's/^/  taps: /'; \
+	wait $$early || { grep "^FAIL\|^SIGNOFF" $(TOP_CI_EARLY); early=; stop early-signoff; }; \
+	grep "^SIGNOFF" $(TOP_CI_EARLY) | sed 's/^/  early: /'; \
+	echo "top-ci: reached $$reached, every failure listed in signoff/pending"

@@ -32,6 +32,7 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 name = "tru_lane"
 lef = "$lane/abstract/tru_lane.lef"
 lib = { slow = "$lane/views/tru_lane_SS.lib", typical = "$lane/views/tru_lane_TT.lib", fast = "$lane/views/tru_lane_FF.lib" }
+gds = "$lane/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -102,19 +102,58 @@ proc remove_delay_buffer {inst} {
 }
 
 # New clock, delay and hold buffers in the south strip join its fence, or
-# the legalizer would take them out of it, across the lanes.
+# the legalizer would take them out of it, across the lanes. Repair places
+# some buffers that serve only the south strip and the lanes' south pins
+# (mrsp_*) in the north strip, so those are brought south as well.
 proc join_south_strip {} {
     set block [ord::get_db_block]
     set lane_boxes [lmap lane [get_cells -filter "ref_name == tru_lane"] { [$block findInst [get_full_name $lane]] getBBox }]
-    set band_middle [expr {([tcl::mathfunc::min {*}[lmap box $lane_boxes { $box yMin }]] + [tcl::mathfunc::max {*}[lmap box $lane_boxes { $box yMax }]]) / 2}]
+    set band_bottom [tcl::mathfunc::min {*}[lmap box $lane_boxes { $box yMin }]]
+    set band_middle [expr {($band_bottom + [tcl::mathfunc::max {*}[lmap box $lane_boxes { $box yMax }]]) / 2}]
     set south_group [$block findGroup south_strip]
     set joined 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
-        if {[lindex [$inst getLocation] 1] < $band_middle} {
-            $south_group addInst $inst
-            incr joined
+    set moved 0
+    # A chain of such buffers comes south one buffer a pass.
+    while 1 {
+        set before $moved
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+            if {[lindex [$inst getLocation] 1] < $band_middle} {
+                $south_group addInst $inst
+                incr joined
+            } elseif {[serves_south_only $inst $south_group $band_middle]} {
+                $inst setLocation [lindex [$inst getLocation] 0] [expr {$band_bottom / 2}]
+                $south_group addInst $inst
+                incr moved
+            }
+        }
+        if {$moved == $before} break
+    }
+    puts "south strip: $joined new cells, $moved brought from the north"
+}
+
+proc serves_south_only {inst south_group band_middle} {
+    set neighbours 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst eq $inst} continue
+            if {[[$other_inst getMaster] isBlock]} {
+                if {[[$other getBBox] yMax] >= $band_middle} {
+                    return 0
+                }
+            } elseif {[$other_inst getGroup] ne $south_group} {
+                return 0
+            }
+            incr neighbours
+        }
+        foreach port [$net getBTerms] {
+            if {[[$port getBBox] yMax] >= $band_middle} {
+                return 0
+            }
         }
     }
-    puts "south strip: $joined new cells"
+    expr {$neighbours > 0}
 }

@@ -3,6 +3,7 @@
 source flow/top/views.tcl
 source flow/common/checks.tcl
 source flow/top/clock.tcl
+source flow/top/band.tcl
 read_repair_corners
 read_db $::env(TOP_BUILD)/6_1_htree.odb
 read_checked_sdc constraints/tru_func.sdc
@@ -16,10 +17,11 @@ set reports $::env(TOP_BUILD)/reports
 # the tree's upper levels are routed on or above.
 set_wire_rc -clock -layer M5
 
-# Trees for the top's own flops, one below each tap root, and for pclk
+# Trees for the top's own flops, one below each tap root and one for the
+# request arbiter, and for pclk
 # The relays in the south strip drive their few dozen flops directly: the
 # tree builder would place its buffers outside the strip's fence.
-set top_nets [lmap net [get_nets top_clock_north_*] { get_full_name $net }]
+set top_nets [lmap net [get_nets {top_clock_north_* top_clock_request}] { get_full_name $net }]
 set relay_nets [lmap net [get_nets top_clock_relay_*] { get_full_name $net }]
 set apb_clock [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -clk_nets [concat $top_nets [list $apb_clock]] \
@@ -60,7 +62,10 @@ report_worst_slack -min >> $reports/cts_before_repair.rpt
 # Setup, then hold
 # Hold is repaired with scan_en free, so that shift paths from one flop to
 # the next get their buffers too; capture and shift share every hold buffer.
+hold_crossings_high
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 5
+hold_crossings_high
 join_south_strip
 detailed_placement
 set cells_before [llength [$block getInsts]]

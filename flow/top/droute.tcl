@@ -11,13 +11,16 @@ set_wire_values
 
 set reports $::env(TOP_BUILD)/reports
 
-# Detailed routing only follows a global route that nearly meets timing:
-# within 5% of the period at SS.
-set file [open $reports/groute_slack.rpt]
-regexp {worst setup slack (-?[0-9.]+) ps} [read $file] -> groute_setup
-close $file
-if {$groute_setup < -0.05 * 714} {
-    error "global route misses setup by [expr {-$groute_setup}] ps, too far for detailed routing"
+# A development run routes only a global route that nearly meets timing,
+# within ROUTE_GATE of the period at SS. CI leaves ROUTE_GATE empty and
+# routes every time.
+if {$::env(ROUTE_GATE) ne ""} {
+    set file [open $reports/groute_slack.rpt]
+    regexp {worst setup slack (-?[0-9.]+) ps} [read $file] -> groute_setup
+    close $file
+    if {$groute_setup < -$::env(ROUTE_GATE) * 714} {
+        error "global route misses setup by [expr {-$groute_setup}] ps, too far for detailed routing"
+    }
 }
 
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -42,6 +45,43 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/droute_ho
 # Request path: mreq_ready into the skid, and the skid's free count north
 report_checks -path_delay max -from [get_ports mreq_ready] -group_path_count 3 -fields {fanout cap slew} -digits 1 > $reports/droute_request_ready.rpt
 report_checks -path_delay max -from [get_cells u_req_skid.free_entries*] -group_path_count 3 -fields {fanout cap slew} -digits 1 > $reports/droute_request_space.rpt
+
+# Figures for CI
+set drc_count 0
+if {[file exists $reports/droute_drc.rpt]} {
+    set file [open $reports/droute_drc.rpt]
+    set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+}
+set block [ord::get_db_block]
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+set hold_buffers 0
+set hold_area 0
+set top_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    incr top_area $area
+    if {[string match hold* [$inst getName]]} {
+        incr hold_buffers
+        incr hold_area $area
+    }
+}
+set record [open $reports/droute_figures.rpt w]
+puts $record [format "worst over SS and FF: setup %.1f ps, hold %.1f ps; %d DRC violations, %d unrouted nets; %d slew, %d capacitance, %d fan-out violations" \
+    [sta::worst_slack -max] [sta::worst_slack -min] $drc_count $unrouted \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+set square_micron [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+puts $record [format "hold buffers %d, %.1f um2, %.1f%% of the top's cell area (%.0f um2)" $hold_buffers \
+    [expr {$hold_area / $square_micron}] [expr {100.0 * $hold_area / $top_area}] [expr {$top_area / $square_micron}]]
+close $record
 
 check_stage tru droute $reports {constraints placement supply slack routed drc} $reports/droute_drc.rpt
 

@@ -3,6 +3,7 @@
 source flow/top/views.tcl
 source flow/common/checks.tcl
 source flow/top/clock.tcl
+source flow/top/band.tcl
 read_repair_corners
 read_db $::env(TOP_BUILD)/6_cts.odb
 set ::clock_tree_built 1
@@ -24,6 +25,7 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # layers by 3,200 edges; pin access keeps a reserve on M2 only.
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3-M7 0.0
+hold_crossings_high
 
 global_route -congestion_iterations 50 -allow_congestion -verbose \
     -congestion_report_file $reports/groute_congestion.rpt
@@ -41,7 +43,7 @@ if {$view_latency ne ""} {
 set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == tru_lane"] -filter "name == clk"]
 set lane_arrival [expr {[mean_arrival $lane_pins] + $lane_latency}]
 set roots [lmap inst [$block getInsts] {
-    if {![regexp {^top_clock_(north|relay)_[0-9]+$} [$inst getName]]} continue
+    if {![regexp {^top_clock_((north|relay)_[0-9]+|request)$} [$inst getName]]} continue
     $inst getName
 }]
 global_route -start_incremental
@@ -58,6 +60,7 @@ repair_timing -setup -setup_margin 0
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
+hold_crossings_high
 join_south_strip
 detailed_placement
 
@@ -84,6 +87,9 @@ if {[file exists $reports/groute_congestion.rpt]} {
     close $file
 }
 puts "global routing: $overflow congested edges"
+set record [open $reports/groute_overflow.rpt w]
+puts $record "$overflow congested edges"
+close $record
 if {$overflow} {
     stage_fail "global routing leaves $overflow congested edges ($reports/groute_congestion.rpt)"
 }

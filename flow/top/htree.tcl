@@ -114,8 +114,12 @@ foreach iterm [$clock_net getITerms] {
 }
 [$root findITerm A] connect $clock_net
 
+# The request arbiter's flops lie on both sides of the middle and would split
+# between the two halves of the tree, so they hang from the root, the node
+# nearest the request pins, on a tree of their own.
 set level1_buffers [lmap x $level1 side {west east} { place_tree_buffer htree_l1_$side $tree_master $x }]
-set tree_nets [list [connect_net htree_root $root [lmap buffer $level1_buffers { $buffer findITerm A }]]]
+set request_root [place_tree_buffer top_clock_request $tree_master [expr {$root_x + 3 * $tree_width}]]
+set tree_nets [list [connect_net htree_root $root [concat [lmap buffer $level1_buffers { $buffer findITerm A }] [list [$request_root findITerm A]]]]]
 
 set level2_buffers {}
 foreach x $level2 index {0 1 2 3} {
@@ -157,7 +161,12 @@ foreach parent $level2_buffers index {0 1 2 3} {
 set lane_box [[[$block findInst [lindex $lane_pins 0 2]] getBBox] yMin]
 set band_middle [expr {($lane_box + $lane_top) / 2}]
 set groups [dict create]
+set request_sinks {}
 foreach iterm $top_sinks {
+    if {[string match u_req_arb.* [[$iterm getInst] getName]]} {
+        lappend request_sinks $iterm
+        continue
+    }
     set location [[$iterm getInst] getLocation]
     set nearest 0
     foreach x $level3 index {0 1 2 3 4 5 6 7} {
@@ -168,7 +177,8 @@ foreach iterm $top_sinks {
     set strip [expr {[lindex $location 1] > $band_middle ? "north" : "south"}]
     dict lappend groups "$nearest $strip" $iterm
 }
-set top_nets {}
+set top_nets [list [connect_net top_clock_request $request_root $request_sinks]]
+puts "request tree: [llength $request_sinks] flops"
 dict for {index strips} $top_roots {
     dict for {strip buffer} $strips {
         if {![dict exists $groups "$index $strip"]} {

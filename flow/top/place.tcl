@@ -2,6 +2,7 @@
 
 source flow/top/views.tcl
 source flow/common/checks.tcl
+source flow/top/band.tcl
 read_asap7_libs SS [lane_libs SS]
 read_db $::env(TOP_BUILD)/4_scan.odb
 read_checked_sdc constraints/tru_func.sdc
@@ -341,32 +342,7 @@ set relay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $south_enable
 $south_group addInst [sta::sta_to_db_inst $relay]
 puts "scan_en relay in the south strip: [llength $south_enables] enables"
 
-# Band crossings
-# Over the lanes only M6 and M7 are free for the top, so a net with pins in
-# both strips is held to those layers; estimates and repair then see the
-# crossing as it will be routed.
-set crossing_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set south 0
-    set north 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq "tru_lane"} continue
-        if {[lindex [$inst getLocation] 1] < $band_middle} {
-            set south 1
-        } else {
-            set north 1
-        }
-    }
-    if {$south && $north} {
-        lappend crossing_nets [$net getName]
-    }
-}
-if {[llength $crossing_nets]} {
-    set_net_routing -layers M6-M7 [get_nets $crossing_nets]
-}
-puts "nets across the lane band: [llength $crossing_nets]"
+hold_crossings_high
 estimate_parasitics -placement
 # scan_en is held constant in the SDC, so only a fan-out limit gives its
 # thousands of enable pins a buffer tree.
@@ -378,8 +354,10 @@ settle_strays 1
 detailed_placement
 
 # Setup repair at SS
+hold_crossings_high
 estimate_parasitics -placement
 repair_timing -setup
+hold_crossings_high
 global_connect
 settle_strays 1
 detailed_placement

@@ -84,7 +84,7 @@ foreach clock {clk pclk} {
 }
 set block [ord::get_db_block]
 set roots [lmap inst [$block getInsts] {
-    if {![regexp {^top_clock_(north|relay)_[0-9]+$} [$inst getName]]} continue
+    if {![regexp {^top_clock_((north|relay)_[0-9]+|request)$} [$inst getName]]} continue
     $inst getName
 }]
 foreach net [lsort -dictionary $roots] {
