@@ -117,7 +117,10 @@ open.
        space-free signal north.
      - Placed timing at the slow corner (``mreq_ready`` into the skid
        +71.2 ps, the skid's free count to the arbiter +72.0 ps), and
-       ``test=handshakes`` with ``mreq_ready`` toggling
+       ``test=handshakes`` with ``mreq_ready`` toggling. Still open after
+       routing with the lane's views: the free count meets by 5.2 ps, but
+       ``mreq_ready`` into the skid misses by 49 ps behind hold buffers and
+       an early skid clock (runs, top clock tree and routing)
    * - S1
      - high
      - Software had no way to stop a running stream, although a core reset
@@ -138,7 +141,7 @@ open.
        mid-traffic and both together at the minimum lengths, from random
        start states, a core reset in every cycle of a START handshake and an
        APB reset at every ``pclk`` offset, with an access in the first cycle
-       after. Open until ``test=resets`` passes (see ``runs/``).
+       after.
    * - S3
      - medium
      - The encoding of ``mreq_lines`` was undefined, so the memory side

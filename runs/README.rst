@@ -1,0 +1,101 @@
+Runs
+====
+
+One row a run that decided something, newest last. Slack is the worst at SS unless noted, hold the worst at
+SS and FF together; the record beside each row gives its cause and fix. Placement and global-route figures use
+estimated wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 12 9 10 8 9 6 12 24
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - lane size sweep, 20:35 UTC
+     - lane
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,417 at M = 3, with macros
+     - `Lane size <2026-12-22_lane_size.rst>`_
+   * - first lane placement, M = 8
+     - lane
+     - placement
+     - +8.7
+     - 0
+     - +17.8
+     - n/a
+     - n/a
+     - 7,530 (79.7% of 63 x 240 um, then regrown)
+     - `Lane size <2026-12-22_lane_size.rst>`_
+   * - lane placement, M = 3, 21:14 UTC
+     - lane
+     - placement
+     - +26.8
+     - 0
+     - +14.6
+     - trial: peak 167%
+     - n/a
+     - 6,694 (62.9%)
+     - `Lane placement <2026-12-22_lane_place.rst>`_
+   * - first top placement
+     - top
+     - placement
+     - -663
+     - -18,949
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Top placement <2026-12-22_top_place.rst>`_
+   * - top placement, south strip fenced
+     - top
+     - placement
+     - +55.8
+     - 0
+     - +3.9
+     - n/a
+     - n/a
+     - n/a
+     - `Top placement <2026-12-22_top_place.rst>`_
+   * - lane routed, 23:00 UTC
+     - lane
+     - detailed route, final
+     - +13.65 (FF +142.7)
+     - 0
+     - +11.0
+     - 0
+     - 54
+     - 6,996
+     - `Lane clock tree and routing <2026-12-22_lane_clock_route.rst>`_
+   * - top global route with the lane views
+     - top
+     - global route
+     - -163.3
+     - -95,200
+     - +0.8
+     - 0
+     - n/a
+     - 7,899
+     - `Top clock tree and routing <2026-12-22_top_clock_route.rst>`_
+   * - top routed with the routed lane's views
+     - top
+     - detailed route
+     - -50.0 (FF +114.0)
+     - n/a
+     - -8.2 (FF)
+     - 0
+     - 0
+     - 8,543
+     - `Top clock tree and routing <2026-12-22_top_clock_route.rst>`_
