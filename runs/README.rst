@@ -99,3 +99,13 @@ estimated wires.
      - 0
      - 8,543
      - `Top clock tree and routing <2026-12-22_top_clock_route.rst>`_
+   * - mutants and coverage, 22:50 UTC
+     - top (RTL)
+     - testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Mutants and coverage <2026-12-22_mutants.rst>`_
