@@ -34,5 +34,9 @@ repeated router passes with rip-up of the offending nets         451 to 54
 
 The 54 violations left (16 shorts, 13 metal spacing, 19 end-of-line, 6 other) sit at the bank corners; more room
 there is the next step. They are listed in the pending list, and the sign-off LVS finds 13 shorts from them.
-The sign-off run on this lane had not finished when this record was written; its workload run on the final
-netlist stopped at the testbench watchdog (400,000 cycles, no tuple), which is not yet traced.
+The sign-off run on this lane was cut off before its verdict. Its gate-level and power runs stopped at the
+testbench watchdog (400,000 cycles, no tuple), but the benches had been built from a testbench that changed while
+the run went on: the old memory model read the new case files, whose column bases carry high address bits, so the
+lanes got wrong lines and flagged PAGE. A fresh build of the synthesized lane netlist, run in lockstep with the RTL
+lane, passes the workload with no output difference in any cycle. The whole run has to be repeated on an
+unchanged tree.
