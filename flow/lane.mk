@@ -151,7 +151,7 @@ lane-views: $(LANE_DIR)/views/tru_lane.lef
 
 # Every stage from the clock tree on ends with its checks and writes no stage database when one fails, so the
 # flow stops there.
-lane-ci: lane-place lane-route lane-final lane-views
+lane-ci: lane-abstract lane-place lane-route lane-final lane-views
 
 lane-signoff: lane-final
 	signoff run signoff/tru_lane.toml --out $(BUILD)/signoff_lane -j $(THREADS)
