@@ -109,3 +109,13 @@ estimated wires.
      - n/a
      - n/a
      - `Mutants and coverage <2026-12-22_mutants.rst>`_
+   * - CI rehearsal, fresh clone, 23:26 UTC
+     - both
+     - detailed route, both levels
+     - lane +15.3, top -94.5
+     - n/a
+     - lane +11.0, top -4.1
+     - 0
+     - lane 38, top 0
+     - n/a
+     - `CI rehearsal <2026-12-22_ci_rehearsal.rst>`_
