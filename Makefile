@@ -12,7 +12,8 @@ include tools/tools.mk
 
 .PHONY: help ci check-floorplan
 help:
-	@echo "lane:  make lane-synth | lane-floorplan | lane-abstract | lane-place | lane-early"
+	@echo "lane:  make lane-synth | lane-floorplan | lane-abstract | lane-place | lane-cts | lane-route | lane-final"
+	@echo "       make lane-views | lane-ci | lane-signoff | lane-early"
 	@echo "top:   make top-place | ..."
 	@echo "bench: make bench | xcheck;  models: make model"
 	@echo "ci:    make ci (every check of a landing)"
