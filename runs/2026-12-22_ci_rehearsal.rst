@@ -22,5 +22,6 @@ hold buffers                    3.3% (tree)    8.1% of the top's cells
 
 These differ from the runs by hand (lane 54 violations and +13.65 ps, top -50.0 ps and -8.2 ps), which used
 lane views and repair passes from other states of the work tree. The committed flow's figures are the ones above.
-Not run in the rehearsal after the fix: the separate early sign-off of the top (its run inside the top's CI
-target gave SIGNOFF PARTIAL, 5 passed).
+After the fix the separate early sign-off of the top ran in the same clone and gave SIGNOFF PARTIAL with lock,
+placement, sdc, constrained and exceptions passing (62,170 timed endpoints). The whole of ``bash .ci/run`` was
+not repeated after the fix.
