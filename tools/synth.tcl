@@ -48,7 +48,8 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # A higher leakage price than the default keeps SLVT to about a quarter of the cells on deep logic.
 set_layout_estimate -figures {leak_price 0.1}
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 write_netlist $out_dir/1_synth.v
 
