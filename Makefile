@@ -6,9 +6,12 @@ BUILD ?= build
 
 include tools/tools.mk
 -include tools/bench.mk
+-include tools/equiv.mk
 -include flow/lane.mk
 -include flow/top.mk
+-include flow/flat.mk
 -include model/model.mk
+-include flow/targets.mk
 
 .PHONY: help ci check-floorplan
 help:
@@ -16,6 +19,9 @@ help:
 	@echo "       make lane-views | lane-ci | lane-signoff | lane-early"
 	@echo "top:   make top-place | ..."
 	@echo "bench: make bench | xcheck;  models: make model"
+	@echo "equiv: make equiv | equiv-lane | equiv-top | equiv-bad-input"
+	@echo "flat:  make flat-timing | flat-timing-bad-input"
+	@echo "targets: make check-targets | check-targets-bad-input | check-floorplan"
 	@echo "ci:    make ci (every check of a landing)"
 
 # every check of a landing: sign-off of the RTL and testbench, the flow of both levels, early sign-off, floorplan

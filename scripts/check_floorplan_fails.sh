@@ -1,21 +1,58 @@
 #!/usr/bin/env bash
-# The floorplan check must fail on a lane whose first slice bank is flipped.
-set -euo pipefail
+# The floorplan check must fail on each doctored DEF, on the check that the doctoring breaks
+set -uo pipefail
 cd "$(dirname "$0")/.."
 
-good=$1
-bad=build/ci/floorplan_bad.def
-mkdir -p "$(dirname "$bad")"
-sed -E \
-  -e '0,/(fakeregfile_64x64 \+ (PLACED|FIXED) \( [0-9-]+ [0-9-]+ \)) N/s//\1 FS/' \
-  "$good" > "$bad"
-if cmp -s "$good" "$bad"; then
-  echo "the bad input could not be made: no slice bank found in $good"
-  exit 1
-fi
+lane_def=${1:-build/lane/3_3_place.def}
+top_def=${2:-build/top/5_place.def}
+scratch=${FLOORPLAN_SCRATCH:-build/targets/floorplan}
+mkdir -p "$scratch"
 
-if python3 scripts/check_floorplan.py lane "$bad"; then
-  echo "the floorplan check passed a flipped bank"
-  exit 1
-fi
-echo "the floorplan check failed on the bad input, as it must"
+caught=0
+missed=0
+
+# expect_failure NAME PATTERN LEVEL GOOD BAD
+expect_failure() {
+  local name=$1 pattern=$2 level=$3 good=$4 bad=$5
+  local log=$scratch/$name.log
+  if [ ! -s "$bad" ] || cmp -s "$good" "$bad"; then
+    echo "MISSED $name: the bad input could not be made from $good"
+    missed=$((missed + 1))
+    return
+  fi
+  if python3 scripts/check_floorplan.py "$level" "$bad" > "$log" 2>&1; then
+    echo "MISSED $name: the floorplan check passed $bad"
+    missed=$((missed + 1))
+  elif ! grep -Eq "$pattern" "$log"; then
+    echo "MISSED $name: the check failed, but not on '$pattern'; see $log"
+    missed=$((missed + 1))
+  else
+    echo "caught $name: $(grep -Em1 "$pattern" "$log")"
+    caught=$((caught + 1))
+  fi
+}
+
+# first slice bank flipped
+bad=$scratch/flipped_bank.def
+sed -E -e '0,/(fakeregfile_64x64 \+ (PLACED|FIXED) \( [0-9-]+ [0-9-]+ \)) N/s//\1 FS/' "$lane_def" > "$bad"
+expect_failure flipped-bank '^FAIL macro orientation' lane "$lane_def" "$bad"
+
+# lane die a quarter wider, so the same cells fill too little of it
+bad=$scratch/low_utilization.def
+awk '/^DIEAREA/ && !done { $7 = int($7 * 1.25); done = 1 } { print }' "$lane_def" > "$bad"
+expect_failure low-utilization '^FAIL utilization' lane "$lane_def" "$bad"
+
+# lanes 4 to 7 moved 3 um east, which widens the channel between lanes 3 and 4
+bad=$scratch/wide_channel.def
+awk '
+  /^UNITS DISTANCE MICRONS/ { shift = 3 * $4 }
+  /^ *- u_lane[4-7] tru_lane \+ (PLACED|FIXED) \(/ {
+    for (field = 1; field < NF; field++) {
+      if ($field == "(") { $(field + 1) += shift; break }
+    }
+  }
+  { print }' "$top_def" > "$bad"
+expect_failure wide-channel '^FAIL channels' top "$top_def" "$bad"
+
+echo "floorplan bad inputs: $caught caught, $missed missed"
+[ "$missed" -eq 0 ] && [ "$caught" -gt 0 ]
