@@ -56,3 +56,18 @@ xcheck:
 # scan shift of the routed lane netlist
 scan-flush:
 	BUILD_DIR=$(BENCH_DIR)/scan SIM=$(SIM) THREADS=$(BENCH_THREADS) tools/scan_flush.sh $(BUILD)/lane/6_final.v
+
+# scan shift of the top netlist with the lane netlist in all eight lanes
+SCAN_TOP_DIR      ?= $(BUILD)/scan_top
+SCAN_TOP_NETLIST  ?= $(BUILD)/top/6_final.v
+SCAN_LANE_NETLIST ?= $(BUILD)/lane/6_final.v
+
+.PHONY: scan-flush-top scan-flush-top-bad-input
+
+scan-flush-top:
+	BUILD_DIR=$(SCAN_TOP_DIR)/flush SIM=$(SIM) THREADS=$(BENCH_THREADS) \
+	  tools/scan_flush_top.sh $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
+
+scan-flush-top-bad-input:
+	BUILD_DIR=$(SCAN_TOP_DIR)/bad_input SIM=$(SIM) THREADS=$(BENCH_THREADS) \
+	  tools/scan_flush_top_bad_input.sh $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
