@@ -140,7 +140,8 @@ module tru_lane
     end
   end
 
-  // After an error the lane releases lines without decoding, so that returns keep flowing.
+  // After an error the lane releases lines without decoding, so that returns keep flowing. An inactive lane
+  // does the same, because its only returns are stray ones that would otherwise be decoded as a page.
   assign error_any = error_page || error_run || error_beyond || error_tag;
 
   // page buffer and line queue
@@ -157,7 +158,7 @@ module tru_lane
     .reset        (reset),
     .check_enable (checking),
     .start        (start),
-    .drain        (drain || error_any),
+    .drain        (drain || error_any || !active),
     .mrsp_valid   (mrsp_valid),
     .mrsp_tag     (mrsp_tag),
     .mrsp_data    (mrsp_data),
