@@ -44,7 +44,8 @@ LANE_TIMED := $(LANE_COMMON) flow/common/checks.tcl flow/lane/corners.tcl $(LANE
 $(eval $(call lane_stamp,cts,flow/lane/cts.tcl $(LANE_TIMED),$(LANE_DIR)/3_3_place.odb,$(LAYOUT_RUN)))
 $(eval $(call lane_stamp,groute,flow/lane/groute.tcl $(LANE_TIMED),$(LANE_DIR)/4_1_cts.odb,$(LAYOUT_RUN)))
 $(eval $(call lane_stamp,route,flow/lane/route.tcl $(LANE_TIMED),$(LANE_DIR)/5_1_groute.odb,$(LAYOUT_RUN)))
-# A route stage that fails its checks leaves 5_2_route_unchecked.odb. LANE_ROUTED set to that file takes it on
+$(eval $(call lane_stamp,route_eco,flow/lane/route_eco.tcl $(LANE_TIMED) $(LANE_DIR)/reports/route_drc.rpt,$(LANE_DIR)/5_2_droute.odb,$(LAYOUT_RUN)))
+# A routing ECO that fails its checks leaves 5_2_route_unchecked.odb. LANE_ROUTED set to that file takes it on
 # to the final stage, the views and sign-off for a look at the rest, while lane-route and lane-ci still fail.
 LANE_ROUTED ?= $(LANE_DIR)/5_2_route.odb
 export LANE_ROUTED
@@ -99,11 +100,13 @@ $(LANE_DIR)/4_1_cts.odb: $(LANE_STAMPS)/cts.sha
 	$(call lane_layout,cts)
 	cat $(LANE_DIR)/reports/cts_hold.rpt
 
-# 5 routing: global with repair and the antenna check, then detailed
+# 5 routing: global with repair and the antenna check, detailed, then an ECO on the router's last violations
 $(LANE_DIR)/5_1_groute.odb: $(LANE_STAMPS)/groute.sha
 	$(call lane_layout,groute)
-$(LANE_DIR)/5_2_route.odb: $(LANE_STAMPS)/route.sha
+$(LANE_DIR)/5_2_droute.odb: $(LANE_STAMPS)/route.sha
 	$(call lane_layout,route)
+$(LANE_DIR)/5_2_route.odb: $(LANE_STAMPS)/route_eco.sha
+	$(call lane_layout,route_eco)
 
 # 6 fill, final database, netlist, parasitics and GDS
 $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def &: $(LANE_STAMPS)/final.sha

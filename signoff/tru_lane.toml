@@ -2,10 +2,14 @@
 include = "signoff/tru_lane.limits.toml"
 design = "designs/tru_lane.json"
 
+# lane build folder, for a run on another build: -D lane_dir=FOLDER
+[vars]
+lane_dir = "build/lane"
+
 [files]
-synth = "build/lane/1_synth.v"
-def = "build/lane/6_final.def"
-gds = "build/lane/6_final.gds"
+synth = "$lane_dir/1_synth.v"
+def = "$lane_dir/6_final.def"
+gds = "$lane_dir/6_final.gds"
 
 [[mode]]
 name = "func"

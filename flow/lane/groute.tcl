@@ -33,6 +33,14 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt
 
+# Routed, the hold buffers of the first pass made some paths into the far banks up to 45 ps late, so setup is
+# repaired once more on the new routes, with the hold buffers kept.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt
+
 # The kit's technology LEF has no antenna rules and no diode cell, so the check runs alone.
 check_antennas -report_file $reports/groute_antenna.rpt
 

@@ -49,6 +49,39 @@ for {set column 0} {$column < 4} {incr column} {
 }
 set column_x [lmap x $column_x {expr {$x + $core_left}}]
 
+# The banks' M4 pins are 0.024 um long, and the supply rails of the macro begin 0.024 um (128x64) or 0.072 um
+# (64x64) behind them. A V4 via from an M5 track lands 0.023 um to each side, so each pin edge is moved to an
+# M5 track phase that keeps the landing inside the pin on the macro side. Banks 0 and 2 stood 6 nm inside a
+# track, their landings ended 19 nm short of the rails, and every via onto a pin beside a rail broke the
+# corner, end-of-line and wide-metal spacing rules (as raddr_in[1] of each page bank did).
+set tech [ord::get_db_tech]
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set track_origin [lindex $m5_tracks 0]
+set track_step [expr {[lindex $m5_tracks 1] - $track_origin}]
+set landing 23
+set pin_length 24
+set site [expr {round($site_width * $dbu)}]
+
+proc pin_access_ok {edge_x orientation} {
+  global track_origin track_step landing pin_length
+  set phase [expr {($edge_x - $track_origin) % $track_step}]
+  if {$orientation eq "MY"} {
+    set phase [expr {($track_step - $phase) % $track_step}]
+  }
+  expr {$phase >= $landing - $pin_length && $phase < $landing || $phase - $track_step >= $landing - $pin_length}
+}
+
+set macro_dbu [expr {round($macro_width * $dbu)}]
+set column_x [lmap x $column_x orientation $orientations {
+  set x [expr {round($x * $dbu)}]
+  foreach shift {0 1 -1 2 -2 3 -3 4 -4} {
+    set candidate [expr {$x + $shift * $site}]
+    set edge [expr {$orientation eq "MY" ? $candidate + $macro_dbu : $candidate}]
+    if {$candidate + $macro_dbu <= [$core xMax] && [pin_access_ok $edge $orientation]} break
+  }
+  expr {double($candidate) / $dbu}
+}]
+
 # Macro rows start on a 2.16 um step, where placement rows and the M4 pin tracks of the macros agree.
 set row_step 2.16
 

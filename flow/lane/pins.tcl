@@ -64,8 +64,10 @@ spread [ports_like mrsp_valid mrsp_tag* mrsp_credit] south M5 [expr {$die_width 
 
 # North: the clock in the middle, reset, scan inputs and configuration west of it, retire, status and scan
 # outputs east of it.
+# M5 takes only the widths of its width table (0.024, 0.12 um and up), so the clock pin is 0.024 um wide
+# like the others. At 0.048 um it broke the table's rule.
 set middle [expr {$die_width / 2}]
-place_pin -pin_name clk -layer M5 -location [list [expr {0.012 + 0.048 * round(($middle - 0.012) / 0.048)}] [expr {$die_height - 0.096}]] -pin_size {0.048 0.192} -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location [list [expr {0.012 + 0.048 * round(($middle - 0.012) / 0.048)}] [expr {$die_height - 0.096}]] -pin_size {0.024 0.192} -force_to_die_boundary
 set west_group [ports_like scan_in* scan_en rst_n cfg_start cfg_drain cfg_active cfg_width* cfg_first_row* cfg_length*]
 spread $west_group north M5 [expr {$middle - 0.48 - 0.288 * ([llength $west_group] - 1)}] 0.288
 spread [ports_like ret_valid ret_slot* ret_data* done_* adm_credit pb_free sts_* scan_out*] north M5 [expr {$middle + 0.48}] 0.288
