@@ -1049,7 +1049,10 @@ Lane rules:
   in order from line 0 after ``cfg_start``. A line is released when it is read
   from the page buffer into the line queue, skipped or drained.
 * While ``cfg_active`` is low, the lane drops batches from staging, returns
-  their credits as usual and never completes a slot.
+  their credits as usual and never completes a slot. It also drains its page
+  buffer, so a stray return to an inactive column is released in tag order
+  without being decoded (its credit comes back, and it sets no PAGE or RUN
+  error in that lane).
 * The ``cfg_*`` inputs are static while the lane runs a stream, except the
   ``cfg_start`` pulse and ``cfg_drain``.
 * ``sts_error`` bits stay set until ``rst_n``.

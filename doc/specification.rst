@@ -758,3 +758,12 @@ All targets hold at SS, 0.63 V and 100 C unless noted.
        leader by more than 512 rows
    * - Retire path
      - At most 8 cycles, decision to tuple register
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit 5d3493e, the change that lets an
+inactive lane release stray returns undecoded. From there on, a change under
+``rtl/`` needs a reason from a report, a review or a failing test, and its
+commit message gives that reason. CI runs the sign-off command's coverage
+check on both levels from the freeze on.
