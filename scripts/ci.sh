@@ -1,25 +1,23 @@
 #!/usr/bin/env bash
-# The checks of every landing, in order; each one runs even when an earlier one failed.
+# The checks of every landing; each one runs even when an earlier one failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
 log_dir=build/ci
 mkdir -p "$log_dir"
+rm -f "$log_dir"/*.result
 
+# Each step leaves its verdict in a file of its own, so steps can run side by side.
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  echo "=== $name"
+  echo "=== $name started"
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo pass > "$log_dir/$name.result"
     echo "--- $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo fail > "$log_dir/$name.result"
     echo "--- $name FAILED in $((SECONDS - start)) s; last lines of $log_dir/$name.log:"
     tail -25 "$log_dir/$name.log"
   fi
@@ -32,40 +30,41 @@ signoff_step() {
   signoff run "$@" --out "$out"
 }
 
-# function: lock, design, testbench and mutants, beside the layout runs
-( step function signoff_step build/ci/function signoff/tru.toml -j "${CI_JOBS:-8}" --only lock,design,bench,mutants
-  echo "$passed $failed ${failures[*]}" > "$log_dir/function.result" ) &
-function_job=$!
-step lane-lock signoff_step build/ci/lane-lock signoff/tru_lane.toml --only lock,design
+# RTL and testbench: lock, design, bench runs, mutants and coverage, beside the layout
+( step function signoff_step build/ci/function signoff/tru.toml -j "${CI_JOBS:-6}" --only lock,design,bench,mutants,coverage
+  step lane-function signoff_step build/ci/lane-function signoff/tru_lane.toml -j "${CI_JOBS:-6}" --only lock,design,coverage
+  step xcheck bash tools/xcheck.sh ) &
+function_jobs=$!
 
-# no control output unknown after reset, in four states
-step xcheck bash tools/xcheck.sh
-
-# layout of both levels at full size, as far as the flow goes
+# layout of the lane at full size, as far as the flow goes
 step lane-flow make lane-ci
+
+# the top's layout, and beside it the lane's scan flush, early sign-off and equivalence
+( step lane-scan make scan-flush
+  step lane-early signoff_step build/ci/lane-early signoff/tru_lane.toml --early build/lane/3_3_place.def
+  step lane-equiv make equiv-lane
+  step equiv-bad-input make equiv-bad-input ) &
+lane_jobs=$!
 step top-flow make top-ci
 
-# scan shift through every chain of the routed lane
-step lane-scan make scan-flush
-
-# constraints and taps before routing
-step lane-early signoff_step build/ci/lane-early signoff/tru_lane.toml --early build/lane/3_3_place.def
-step top-early signoff_step build/ci/top-early signoff/tru.toml --early build/top/5_place.def
-
-# floorplan and scan targets, and the same check on a bad input
+# checks of the finished top and of the block as a whole
+( step top-equiv make equiv-top
+  step top-scan make scan-flush-top ) &
+top_jobs=$!
+step flat-timing make flat-timing
+step flat-bad-input make flat-timing-bad-input
+step targets make check-targets
+step targets-bad-input make check-targets-bad-input
 step lane-floorplan python3 scripts/check_floorplan.py lane build/lane/3_3_place.def
 step top-floorplan python3 scripts/check_floorplan.py top build/top/5_place.def
-step floorplan-bad-input bash scripts/check_floorplan_fails.sh build/lane/3_3_place.def
 
-wait "$function_job"
-read -r function_passed function_failed function_failures < "$log_dir/function.result"
-passed=$((passed + function_passed))
-failed=$((failed + function_failed))
-[ -n "${function_failures:-}" ] && failures+=($function_failures)
+wait "$function_jobs" "$lane_jobs" "$top_jobs"
 
+passed=$(grep -lx pass "$log_dir"/*.result | wc -l)
+failed=$(grep -lx fail "$log_dir"/*.result | wc -l)
 echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
+for result in $(grep -lx fail "$log_dir"/*.result); do
+  echo "failed: $(basename "$result" .result)"
 done
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "ci: $passed passed, $failed failed, ${SECONDS} s"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
