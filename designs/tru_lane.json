@@ -63,7 +63,7 @@
       "+test=review_r4",
       "+test=review_r5",
       "+test=review_r6",
-      "+test=handshakes",
+      "+test=handshakes +verilator+rand+reset+0",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+11",
       "+test=errors",

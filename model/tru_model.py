@@ -472,6 +472,17 @@ def case_review_r1(rng):
     rows = pick_rows(rng, first, 768, {gap: 1 for gap in range(9, 21)})
     streams.append(uniform_stream(rng, rows, first, [3] * 8, styles=["literal"] * 8,
                                   note="eight 64-bit literal columns, gaps of 9 to 20 rows"))
+    # Short literal runs at 8, 16 and 32 bits, with rows 4, 2 and 1 apart. The cursor takes three rows a
+    # cycle from one line and outruns the run headers, while a lane that saw each row start a new line
+    # would take one a cycle and hold the output below a tuple a cycle.
+    for code, gap in ((0, 4), (1, 2), (2, 1)):
+        first = 0x20_3000_0000 + code * 0x100_0000
+        rows = pick_rows(rng, first, 1536, {gap: 1})
+        covered = rows[-1] - first + 1
+        columns = [Column(mixed_pages(rng, code, covered, page_rows=(1500, 3000), repeat_share=0.0,
+                                      run_rows=(24 * gap, 24 * gap)), code, first) for _ in range(LANES)]
+        streams.append(Stream(columns, 0xFF, make_batches(rng, rows, full=True),
+                              "eight %d-bit columns of short literal runs, rows %d apart" % (width_bits(code), gap)))
     return streams
 
 
@@ -651,18 +662,18 @@ def beyond_end(column, rows):
 
 
 DECODE_FAULTS = [
-    ("PAGE: magic 0x51 in page 2 of column 2", set_magic),
-    ("PAGE: N = 0 in page 2 of column 2", set_rows_zero),
-    ("PAGE: L = 1 in page 2 of column 2", set_lines_one),
-    ("PAGE: a run ends past row N in page 2 of column 2", run_past_rows),
-    ("PAGE: runs end past line L in page 2 of column 2", lines_short),
-    ("PAGE: a run header on line L in page 2 of column 2", header_at_end),
-    ("PAGE: runs cover N rows in fewer lines than L in page 2 of column 2", lines_long),
-    ("PAGE: last page of column 2 ends past COL_LENGTH", past_length),
-    ("RUN: kind 0x41 in page 2 of column 2", bad_kind),
-    ("RUN: n = 0 in page 2 of column 2", zero_run),
-    ("BEYOND: first row of column 2 above the first requested row", below_first),
-    ("BEYOND: rows past the last page of column 2", beyond_end),
+    ("PAGE: magic 0x51 in page 2 of column %d", set_magic),
+    ("PAGE: N = 0 in page 2 of column %d", set_rows_zero),
+    ("PAGE: L = 1 in page 2 of column %d", set_lines_one),
+    ("PAGE: a run ends past row N in page 2 of column %d", run_past_rows),
+    ("PAGE: runs end past line L in page 2 of column %d", lines_short),
+    ("PAGE: a run header on line L in page 2 of column %d", header_at_end),
+    ("PAGE: runs cover N rows in fewer lines than L in page 2 of column %d", lines_long),
+    ("PAGE: last page of column %d ends past COL_LENGTH", past_length),
+    ("RUN: kind 0x41 in page 2 of column %d", bad_kind),
+    ("RUN: n = 0 in page 2 of column %d", zero_run),
+    ("BEYOND: first row of column %d above the first requested row", below_first),
+    ("BEYOND: rows past the last page of column %d", beyond_end),
 ]
 
 # injected returns: (note, column, kind) with kind 1 a tag never requested, 2 a second return
@@ -676,11 +687,13 @@ TAG_FAULTS = [
 
 def case_errors(rng):
     streams = []
-    for note, mutate in DECODE_FAULTS:
-        first = 0x08_0000_0000 + len(streams) * 0x1000_0000 + rng.getrandbits(12)
-        rows, columns = error_base(rng, first, 240)
-        mutate(columns[2], rows)
-        streams.append(Stream(columns, 0xFF, make_batches(rng, rows), note))
+    # Column 2 first, then the other seven, because each lane has its own decoder.
+    for faulty in [2, 0, 1, 3, 4, 5, 6, 7]:
+        for note, mutate in DECODE_FAULTS:
+            first = 0x08_0000_0000 + len(streams) * 0x1000_0000 + rng.getrandbits(12)
+            rows, columns = error_base(rng, first, 240)
+            mutate(columns[faulty], rows)
+            streams.append(Stream(columns, 0xFF, make_batches(rng, rows), note % faulty))
 
     for note, column, kind in TAG_FAULTS:
         first = 0x0F_0000_0000 + len(streams) * 0x100_0000
@@ -800,7 +813,7 @@ def write_case(name, directory, seed):
         config.append((stream, words))
         batches.extend(stream.batches)
         tuples.extend(stream.tuples)
-    if base >= 1 << 16:
+    if base >= 1 << 18:
         raise SystemExit("%s: memory image of %d lines does not fit the memory model" % (name, base))
 
     os.makedirs(directory, exist_ok=True)
