@@ -33,7 +33,9 @@ signoff_step() {
 # RTL and testbench: lock, design, bench runs, mutants and coverage, beside the layout
 ( step function signoff_step build/ci/function signoff/tru.toml -j "${CI_JOBS:-6}" --only lock,design,bench,mutants,coverage
   step lane-function signoff_step build/ci/lane-function signoff/tru_lane.toml -j "${CI_JOBS:-6}" --only lock,design,coverage
-  step xcheck bash tools/xcheck.sh ) &
+  step xcheck bash tools/xcheck.sh
+  step recount-proof bash scripts/prove_decoder_recount.sh
+  step recount-proof-bad-input bash scripts/prove_decoder_recount_fails.sh ) &
 function_jobs=$!
 
 # layout of the lane at full size, as far as the flow goes
