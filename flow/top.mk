@@ -6,13 +6,15 @@ LANE_LEF     ?= $(BUILD)/lane/abstract/tru_lane.lef
 LANE_LIB     ?= $(BUILD)/lane/views/tru_lane_CORNER.lib
 TOP_NETLIST  ?= $(TOP_BUILD)/1_synth.v
 
-# Insertion delay of the lane's own clock tree in ps, used until its timing
-# view, whose clock tree arc takes over, exists
-LANE_LATENCY ?= 300
+# Mean insertion of the lane's own clock tree at each corner, which the
+# top's trees are balanced to
+LANE_INSERTION ?= $(BUILD)/lane/views/insertion_CORNER.txt
+LANE_GDS ?= $(BUILD)/lane/6_final.gds
 
 # Lane views that exist so far
 TOP_LANE_LIB_SS = $(wildcard $(subst CORNER,SS,$(LANE_LIB)))
 TOP_LANE_LEF = $(wildcard $(LANE_LEF))
+TOP_LANE_TIMING = $(wildcard $(foreach corner,SS FF,$(subst CORNER,$(corner),$(LANE_LIB)) $(subst CORNER,$(corner),$(LANE_INSERTION))))
 
 TOP_COMMON = flow/top/views.tcl flow/top/band.tcl flow/common/platform.tcl flow/common/checks.tcl
 TOP_RTL = rtl/tru_pkg.sv rtl/tru_sync.sv rtl/tru_reset_sync.sv $(sort $(wildcard rtl/top/*.sv)) rtl/tru_lane.sv rtl/tru.sv
@@ -22,7 +24,7 @@ TOP_RTL = rtl/tru_pkg.sv rtl/tru_sync.sv rtl/tru_reset_sync.sv $(sort $(wildcard
 ROUTE_GATE ?= 0.05
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP_BUILD=$(TOP_BUILD) \
-          LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) TOP_NETLIST=$(TOP_NETLIST) LANE_LATENCY=$(LANE_LATENCY) \
+          LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) TOP_NETLIST=$(TOP_NETLIST) LANE_INSERTION=$(LANE_INSERTION) \
           ROUTE_GATE=$(ROUTE_GATE)
 
 # The stage checks pass negative slack only while signoff/pending holds a
@@ -48,7 +50,7 @@ define top_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(TOP_BUILD)/logs/times.txt
 endef
 
-.PHONY: top-picture top-synth top-floorplan top-pins top-grid top-place top-htree top-cts top-taps top-groute top-route top-early top-ci FORCE
+.PHONY: top-picture top-synth top-floorplan top-pins top-grid top-place top-htree top-cts top-taps top-groute top-route top-eco top-final top-early top-ci FORCE
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -60,6 +62,8 @@ top-cts: $(TOP_BUILD)/6_cts.odb
 top-taps: $(TOP_BUILD)/reports/taps.rpt
 top-groute: $(TOP_BUILD)/7_1_groute.odb
 top-route: $(TOP_BUILD)/7_route.odb
+top-eco: $(TOP_BUILD)/7_3_eco.odb
+top-final: $(TOP_BUILD)/6_final.gds
 
 # Synthesis
 
@@ -109,44 +113,103 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/place.digest
 $(TOP_BUILD)/5_place.def: $(TOP_BUILD)/5_place.odb
 
 $(TOP_BUILD)/htree.digest: FORCE $(TOP_BUILD)/5_place.odb
-	$(call top_digest,$(TOP_BUILD)/5_place.odb flow/top/htree.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_LIB_SS))
+	$(call top_digest,$(TOP_BUILD)/5_place.odb flow/top/htree.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_LIB_SS))
 
 $(TOP_BUILD)/6_1_htree.odb: $(TOP_BUILD)/htree.digest
 	$(call top_stage,htree)
 
 $(TOP_BUILD)/cts.digest: FORCE $(TOP_BUILD)/6_1_htree.odb
-	$(call top_digest,$(TOP_BUILD)/6_1_htree.odb flow/top/cts.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc constraints/tru_shift.sdc $(TOP_LANE_LIB_SS),slack row $(TOP_SLACK_ROW))
+	$(call top_digest,$(TOP_BUILD)/6_1_htree.odb flow/top/cts.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc constraints/tru_shift.sdc $(TOP_LANE_TIMING),slack row $(TOP_SLACK_ROW))
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/cts.digest
 	$(call top_stage,cts)
 
 # Tap arrivals and slack on the routed top, one session a corner
-$(TOP_BUILD)/reports/taps.rpt: $(TOP_BUILD)/7_route.odb flow/top/tap_report.tcl flow/top/clock.tcl
+$(TOP_BUILD)/reports/taps.rpt: $(TOP_BUILD)/7_3_eco.odb flow/top/tap_report.tcl flow/top/clock.tcl
 	@for corner in SS FF; do \
-	  TAP_CORNER=$$corner TAP_DB=$(TOP_BUILD)/7_route.odb TAP_SPEF=$(TOP_BUILD)/7_route.spef \
+	  TAP_CORNER=$$corner TAP_DB=$(TOP_BUILD)/7_3_eco.odb TAP_SPEF=$(TOP_BUILD)/7_3_eco.spef \
 	  $(TOP_ENV) $(LAYOUT_RUN) flow/top/tap_report.tcl > $(TOP_BUILD)/logs/tap_report_$$corner.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/logs/tap_report_$$corner.log; exit 1; }; \
 	done
 	cat $(TOP_BUILD)/reports/taps_SS.rpt $(TOP_BUILD)/reports/taps_FF.rpt > $@
 
 $(TOP_BUILD)/groute.digest: FORCE $(TOP_BUILD)/6_cts.odb
-	$(call top_digest,$(TOP_BUILD)/6_cts.odb flow/top/groute.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_LIB_SS),slack row $(TOP_SLACK_ROW))
+	$(call top_digest,$(TOP_BUILD)/6_cts.odb flow/top/groute.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_TIMING),slack row $(TOP_SLACK_ROW))
 
 $(TOP_BUILD)/7_1_groute.odb: $(TOP_BUILD)/groute.digest
 	$(call top_stage,groute)
 
 $(TOP_BUILD)/droute.digest: FORCE $(TOP_BUILD)/7_1_groute.odb
-	$(call top_digest,$(TOP_BUILD)/7_1_groute.odb flow/top/droute.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_LIB_SS),slack row $(TOP_SLACK_ROW))
+	$(call top_digest,$(TOP_BUILD)/7_1_groute.odb flow/top/droute.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_TIMING),slack row $(TOP_SLACK_ROW))
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/droute.digest
 	$(call top_stage,droute)
 
-# Picture of the routed top, with the open tools
+# ECO on the routed top in two rounds: tree balance and timing repair on
+# extracted wires. Slack is judged after the second.
+define top_eco
+	@echo "top: $(2)"
+	@start=$$(date +%s); \
+	$(TOP_ENV) ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_LAST=$(3) $(LAYOUT_RUN) flow/top/eco.tcl > $(TOP_BUILD)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(TOP_BUILD)/logs/times.txt
+endef
+
+$(TOP_BUILD)/eco_1.digest: FORCE $(TOP_BUILD)/7_route.odb
+	$(call top_digest,$(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/top/eco.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_TIMING))
+
+$(TOP_BUILD)/7_2_eco.odb: $(TOP_BUILD)/eco_1.digest
+	$(call top_eco,7_route,7_2_eco,0)
+
+$(TOP_BUILD)/eco_2.digest: FORCE $(TOP_BUILD)/7_2_eco.odb
+	$(call top_digest,$(TOP_BUILD)/7_2_eco.odb $(TOP_BUILD)/7_2_eco.spef flow/top/eco.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_TIMING),slack row $(TOP_SLACK_ROW))
+
+$(TOP_BUILD)/7_3_eco.odb: $(TOP_BUILD)/eco_2.digest
+	$(call top_eco,7_2_eco,7_3_eco,1)
+
+# Fill, final database, DEF, netlist and parasitics
+$(TOP_BUILD)/final.digest: FORCE $(TOP_BUILD)/7_3_eco.odb
+	$(call top_digest,$(TOP_BUILD)/7_3_eco.odb flow/top/final.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_TIMING),slack row $(TOP_SLACK_ROW))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.digest
+	$(call top_stage,final)
+
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
+
+# GDS, with the open tools: the final DEF with the cells' layouts, and the
+# lane's full layout in each u_laneN. The register files inside the lane
+# have no layout, so their cells may stay empty.
+TOP_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(LANE_LEF)
+TOP_GDS_EMPTY := fakeregfile_.*
+
+$(TOP_BUILD)/gds.digest: FORCE $(TOP_BUILD)/6_final.def
+	$(call top_digest,$(TOP_BUILD)/6_final.def $(TOP_CELL_GDS) $(LANE_GDS) $(TOP_LEFS) flow/top/gds_merge.py flow/top/gds_check.py $(PLATFORM_DIR)/KLayout/asap7.lyt)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.digest
+	@echo "top: gds"
+	@mkdir -p $(TOP_BUILD)/gds
+	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(TOP_BUILD)/gds/tru.lyt
+	@start=$$(date +%s); \
+	$(GDS_MERGE) -rd design_name=tru -rd in_def=$(TOP_BUILD)/6_final.def -rd cell_gds="$(TOP_CELL_GDS)" \
+	  -rd block_gds=$(LANE_GDS) -rd allow_empty='$(TOP_GDS_EMPTY)' -rd tech_file=$(TOP_BUILD)/gds/tru.lyt \
+	  -rd out_file=$(TOP_BUILD)/gds/tru_merged.gds -r flow/top/gds_merge.py > $(TOP_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }; \
+	$(GDS_MERGE) -rd gds=$(TOP_BUILD)/gds/tru_merged.gds -rd design_name=tru -rd def_file=$(TOP_BUILD)/6_final.def \
+	  -rd block_gds=$(LANE_GDS) -rd block_lef=$(LANE_LEF) -rd allow_empty='$(TOP_GDS_EMPTY)' \
+	  -rd report=$(TOP_BUILD)/reports/gds_check.rpt -r flow/top/gds_check.py > $(TOP_BUILD)/logs/gds_check.log 2>&1 \
+	  || { cat $(TOP_BUILD)/reports/gds_check.rpt; tail -20 $(TOP_BUILD)/logs/gds_check.log; exit 1; }; \
+	mv $(TOP_BUILD)/gds/tru_merged.gds $@; \
+	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(TOP_BUILD)/logs/times.txt
+
+# Picture of the final top, with the open tools
 top-picture: $(TOP_BUILD)/top.png
 
-$(TOP_BUILD)/top.png: $(TOP_BUILD)/7_route.odb flow/top/picture.tcl
+$(TOP_BUILD)/top.png: $(TOP_BUILD)/6_final.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD=$(TOP_BUILD) LANE_LEF=$(LANE_LEF) \
-	PICTURE_DEF=$(TOP_BUILD)/7_route.def $(PICTURE_RUN) flow/top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 \
+	PICTURE_DEF=$(TOP_BUILD)/6_final.def $(PICTURE_RUN) flow/top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
 
 # Constraints and taps on the placed top
@@ -155,14 +218,16 @@ TOP_EARLY_RUN = signoff run signoff/tru.toml -j $(THREADS) --early $(TOP_BUILD)/
 top-early: $(TOP_BUILD)/5_place.def
 	$(TOP_EARLY_RUN)
 
-# CI: the full-size flow through detailed routing, with the early sign-off on
-# the placed top beside the later stages (two tool jobs at a time). A stage stops CI only on
-# its own checks, and slack passes while signoff/pending lists tru:slack.
-TOP_CI_FIGURES = place: place_slack; htree: ; cts: cts_slack cts_hold; groute: groute_slack groute_overflow; route: droute_figures
+# CI: the full-size flow through detailed routing, the ECO and the final
+# stage with its GDS, with the early sign-off on the placed top beside the
+# later stages (two tool jobs at a time). A stage stops CI only on its own
+# checks, and slack passes while signoff/pending lists tru:slack.
+TOP_CI_FIGURES = place: place_slack; htree: ; cts: cts_slack; groute: groute_slack groute_overflow groute_hold groute_antenna_summary; \
+                 route: droute_figures droute_antenna_summary; eco: 7_2_eco_figures 7_3_eco_figures; final: final_slack final_cells
 TOP_CI_EARLY = $(TOP_BUILD)/logs/early.log
 
 top-ci:
-	@set -o pipefail; reached=none; early=; \
+	@set -o pipefail; reached=none; early=; start=$$(date +%s); \
 	show() { for report in $$(echo '$(TOP_CI_FIGURES)' | tr ';' '\n' | sed -n "s/^ *$$1: //p"); do \
 	           sed "s/^/  $$1: /" $(TOP_BUILD)/reports/$$report.rpt; done; }; \
 	stop() { echo "top-ci: FAIL at $$1 (last stage passed: $$reached)"; \
@@ -170,11 +235,12 @@ top-ci:
 	$(MAKE) --no-print-directory top-place || stop place; reached=place; show place; \
 	$(TOP_EARLY_RUN) > $(TOP_CI_EARLY) 2>&1 & early=$$!; \
 	python3 scripts/check_floorplan.py top $(TOP_BUILD)/5_place.def || stop floorplan-check; \
-	for stage in htree cts groute route; do \
+	for stage in htree cts groute route eco final; do \
 	  $(MAKE) --no-print-directory top-$$stage ROUTE_GATE= || stop $$stage; reached=$$stage; show $$stage; \
 	done; \
+	sed -n '/^cell list:/q;p' $(TOP_BUILD)/reports/gds_check.rpt | sed 's/^/  gds: /'; \
 	$(MAKE) --no-print-directory top-taps ROUTE_GATE= || stop taps; \
-	grep -h "^worst setup\|^tap spread\|^Corner" $(TOP_BUILD)/reports/taps.rpt | sed 's/^/  taps: /'; \
+	grep -h "^worst setup\|^tap spread\|^Corner\|^top registers" $(TOP_BUILD)/reports/taps.rpt | sed 's/^/  taps: /'; \
 	wait $$early || { grep "^FAIL\|^SIGNOFF" $(TOP_CI_EARLY); early=; stop early-signoff; }; \
 	grep "^SIGNOFF" $(TOP_CI_EARLY) | sed 's/^/  early: /'; \
-	echo "top-ci: reached $$reached, every failure listed in signoff/pending"
+	echo "top-ci: reached $$reached and the GDS in $$(( $$(date +%s) - start )) s, every failure listed in signoff/pending"

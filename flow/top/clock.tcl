@@ -18,75 +18,339 @@ proc clock_sinks {inst} {
     return $sinks
 }
 
-proc mean_arrival {pins} {
+# Late arrival of clk's rising edge at a pin, at one corner
+proc corner_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "no rising clk arrival at [get_full_name $pin] in $corner"
+    }
+    return $late
+}
+
+proc mean_corner_arrival {pins corner} {
     set total 0.0
     foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        set total [expr {$total + [corner_arrival $pin $corner]}]
     }
     expr {$total / [llength $pins]}
 }
 
-# Insertion of the lane's own tree from its view's max_clock_tree_path arc on
-# clk, or "" where the view has none. The rise table's first entry is taken:
-# its sharpest input slew is the nearest to what the taps deliver.
-proc lane_view_latency {views} {
-    foreach view $views {
-        set file [open $view]
-        set text [read $file]
-        close $file
-        set arc [string first max_clock_tree_path $text]
-        if {$arc < 0} continue
-        set start [string first "values(" $text $arc]
-        set end [string first ")" $text $start]
-        set numbers [string trim [string range $text [expr {$start + 7}] [expr {$end - 1}]] {" }]
-        return [lindex [split $numbers ,] 0]
+# Mean insertion of the lane's own tree after its clk pin, from the figure
+# that the lane writes beside its views, or "" where there is none
+proc lane_insertion {corner} {
+    set path [string map [list CORNER $corner] $::env(LANE_INSERTION)]
+    if {![file exists $path]} {
+        return ""
     }
-    return ""
+    set file [open $path]
+    set found [regexp {mean ([0-9.]+) ps} [read $file] -> mean]
+    close $file
+    expr {$found ? $mean : ""}
 }
 
-# Delay buffers ahead of each top tree root until its flops arrive, on
-# average, within half a buffer of the lane registers; a tree that comes out
-# late gives back buffers it was given before. The refresh script brings the
-# parasitics up to date after each change.
-proc balance_top_trees {roots target delay_cell refresh} {
+# Late arrival at the lanes' registers for each corner that has a lane
+# figure: the taps' mean plus the lane's own insertion
+proc lane_register_arrivals {corners} {
+    set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == tru_lane"] -filter "name == clk"]
+    set targets [dict create]
+    foreach corner $corners {
+        set insertion [lane_insertion $corner]
+        if {$insertion eq ""} {
+            puts "no lane insertion figure at $corner: the top's trees are not balanced there"
+            continue
+        }
+        set taps [mean_corner_arrival $lane_pins $corner]
+        dict set targets $corner [expr {$taps + $insertion}]
+        puts [format "lane registers at %s: taps %.1f ps, registers %.1f ps" $corner $taps [expr {$taps + $insertion}]]
+    }
+    return $targets
+}
+
+# Delay cells for the chains ahead of the tree roots, with their late delay
+# at SS and FF in ps, as measured in a chain on extracted wires. The lanes'
+# SLVT trees speed up less at FF than any one cell does (their insertion
+# falls to 0.69 of SS, a chain cell to 0.55 to 0.64), so no chain meets both
+# corners exactly. SLVT cells have the highest FF to SS ratio and RVT the
+# lowest, and a chain mixes them.
+set ::delay_kinds {
+    BUFx12f_ASAP7_75t_SL {SS 18.5 FF 11.6}
+    BUFx4_ASAP7_75t_SL   {SS 22.2 FF 14.2}
+    BUFx4_ASAP7_75t_L    {SS 26.2 FF 15.8}
+    BUFx4_ASAP7_75t_R    {SS 33.4 FF 18.4}
+}
+
+
+# Every chain of at most twelve delay cells, as a list of kinds
+proc delay_chains {} {
+    if {[info exists ::delay_chain_list]} {
+        return $::delay_chain_list
+    }
+    set chains {{}}
+    foreach kind [dict keys $::delay_kinds] {
+        set longer {}
+        foreach chain $chains {
+            for {set count 0} {[llength $chain] + $count <= 12} {incr count} {
+                lappend longer [concat $chain [lrepeat $count $kind]]
+            }
+        }
+        set chains $longer
+    }
+    set ::delay_chain_list $chains
+}
+
+# A delay cell that repair has resized counts as a plain LVT buffer.
+proc chain_delay {chain corner} {
+    set total 0.0
+    foreach kind $chain {
+        if {![dict exists $::delay_kinds $kind]} {
+            set kind BUFx4_ASAP7_75t_L
+        }
+        set total [expr {$total + [dict get $::delay_kinds $kind $corner]}]
+    }
+    return $total
+}
+
+# The chain that brings a tree nearest to its targets, the worst corner's
+# miss counting first and fewer cells second. A chain that is to keep its
+# first cell must hold a cell of that kind.
+proc best_chain {base targets {required ""}} {
+    set best {}
+    set best_cost ""
+    foreach chain [delay_chains] {
+        if {$required ne "" && $required ni $chain} continue
+        set miss 0.0
+        dict for {corner target} $targets {
+            set miss [expr {max($miss, abs($target - [dict get $base $corner] - [chain_delay $chain $corner]))}]
+        }
+        set cost [expr {$miss + 0.5 * [llength $chain]}]
+        if {$best_cost eq "" || $cost < $best_cost} {
+            set best $chain
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+# Delay cells ahead of a tree root, from the H-tree side to the root
+proc delay_chain {name} {
     set block [ord::get_db_block]
+    set chain {}
+    set inst [$block findInst $name]
+    while 1 {
+        set driver ""
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match ${name}_delay_* [$driver getName]]} break
+        set chain [linsert $chain 0 $driver]
+        set inst $driver
+    }
+    return $chain
+}
+
+# A chain of delay cells ahead of each top tree root brings its flops to the
+# lane registers' mean at every corner that has a target. The chain is chosen
+# from the cells' estimated delays, changed and measured, then chosen again
+# from the measured arrival until it stays the same. The refresh script
+# brings the parasitics up to date after each change.
+# A change keeps the first cell of the chain and every other cell whose kind
+# is still wanted, and adds cells next to the root. The long net from the
+# H-tree thus keeps its pins, and on a routed database its extracted
+# parasitics stay valid.
+proc balance_top_trees {roots targets refresh} {
+    set block [ord::get_db_block]
+    set corners [dict keys $targets]
     set added 0
     foreach name $roots {
         set root [$block findInst $name]
         set clock_pins [clock_sinks $root]
-        set before [mean_arrival $clock_pins]
-        set arrival $before
-        set step 25.0
-        for {set round 0} {$round < 20} {incr round} {
-            set gap [expr {$target - $arrival}]
-            set delays [lmap inst [$block getInsts] {
-                if {![string match ${name}_delay_* [$inst getName]]} continue
-                $inst getName
-            }]
-            if {$gap > $step / 2} {
+        set step [expr {max(1, [llength $clock_pins] / 40)}]
+        set sample {}
+        for {set index 0} {$index < [llength $clock_pins]} {incr index $step} {
+            lappend sample [lindex $clock_pins $index]
+        }
+        set arrival [dict create]
+        foreach corner $corners {
+            dict set arrival $corner [mean_corner_arrival $sample $corner]
+        }
+        set before $arrival
+        set tried {}
+        for {set round 0} {$round < 5} {incr round} {
+            set delays [delay_chain $name]
+            set chain [lmap inst $delays { [$inst getMaster] getName }]
+            set base [dict create]
+            foreach corner $corners {
+                dict set base $corner [expr {[dict get $arrival $corner] - [chain_delay $chain $corner]}]
+            }
+            set first [lindex $chain 0]
+            set wanted [best_chain $base $targets [expr {[dict exists $::delay_kinds $first] ? $first : ""}]]
+            puts "  $name round $round: arrival $arrival, chain [llength $chain] cells, wanted [llength $wanted]: [lmap kind $wanted { regsub {_ASAP7_75t} $kind {} }]"
+            if {[lsort $wanted] eq [lsort $chain] || [lsort $wanted] in $tried} {
+                break
+            }
+            lappend tried [lsort $chain]
+            set missing $wanted
+            foreach inst $delays {
+                set at [lsearch -exact $missing [[$inst getMaster] getName]]
+                if {$at >= 0} {
+                    set missing [lreplace $missing $at $at]
+                } else {
+                    remove_delay_buffer $inst
+                }
+            }
+            set location [$root getLocation]
+            set place [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+            foreach kind $missing {
+                set buffer [insert_buffer -buffer_cell $kind -load_pins [get_pins $name/A] \
+                    -buffer_name ${name}_delay_ -net_name ${name}_delay_net_ -location $place]
                 # A buffer ahead of a relay joins the south strip's fence with it.
-                set location [$root getLocation]
-                set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/A] \
-                    -buffer_name ${name}_delay_ -net_name ${name}_delay_ \
-                    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]]
                 if {[$root getGroup] ne "NULL"} {
                     [$root getGroup] addInst [sta::sta_to_db_inst $buffer]
                 }
-                incr added
-            } elseif {-$gap > $step / 2 && [llength $delays]} {
-                remove_delay_buffer [$block findInst [lindex $delays end]]
-                incr added -1
-            } else {
-                break
             }
+            incr added [expr {[llength $wanted] - [llength $chain]}]
             uplevel #0 $refresh
-            set previous $arrival
-            set arrival [mean_arrival $clock_pins]
-            set step [expr {max(abs($arrival - $previous), 5.0)}]
+            foreach corner $corners {
+                dict set arrival $corner [mean_corner_arrival $sample $corner]
+            }
         }
-        puts [format "%s: %d flops at %.1f ps, now %.1f ps" $name [llength $clock_pins] $before $arrival]
+        set line [format "%s: %d flops, %d delay cells" $name [llength $clock_pins] [llength [delay_chain $name]]]
+        foreach corner $corners {
+            append line [format ", %s %.1f to %.1f ps (target %.1f)" $corner [dict get $before $corner] \
+                [dict get $arrival $corner] [dict get $targets $corner]]
+        }
+        puts $line
     }
     return $added
+}
+
+# Threshold flavours of one footprint, with the late delay of each in a
+# chain at SS and FF in ps
+set ::delay_flavours {
+    BUFx4   {SL {SS 22.2 FF 14.2} L {SS 26.2 FF 15.8} R {SS 33.4 FF 18.4}}
+    BUFx12f {SL {SS 18.5 FF 11.6} L {SS 21.9 FF 13.0} R {SS 27.5 FF 15.2}}
+}
+
+# Every way to give the cells of a chain their flavours, as a list of
+# {footprint flavour} per cell in chain order
+proc flavour_choices {footprints} {
+    set choices {{}}
+    foreach footprint $footprints {
+        set longer {}
+        foreach choice $choices {
+            foreach flavour {SL L R} {
+                lappend longer [concat $choice [list [list $footprint $flavour]]]
+            }
+        }
+        set choices $longer
+    }
+    return $choices
+}
+
+proc flavour_delay {choice corner} {
+    set total 0.0
+    foreach cell $choice {
+        lassign $cell footprint flavour
+        set total [expr {$total + [dict get $::delay_flavours $footprint $flavour $corner]}]
+    }
+    return $total
+}
+
+# On a routed database the chains keep their cells, places and wires, and
+# only change flavour, so the extracted parasitics stay valid and every
+# arrival is measured exactly. Each tree takes the flavours that bring it
+# nearest its targets, the worst corner's miss counting first.
+proc balance_flavours {roots targets} {
+    set db [ord::get_db]
+    set corners [dict keys $targets]
+    set swapped 0
+    foreach name $roots {
+        set delays [delay_chain $name]
+        set footprints {}
+        foreach inst $delays {
+            if {![regexp {^(BUFx4|BUFx12f)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> footprint]} {
+                set footprints {}
+                break
+            }
+            lappend footprints $footprint
+        }
+        if {![llength $footprints] || [llength $footprints] > 8} {
+            puts "$name: chain left as it is"
+            continue
+        }
+        set clock_pins [clock_sinks [[ord::get_db_block] findInst $name]]
+        set step [expr {max(1, [llength $clock_pins] / 40)}]
+        set sample {}
+        for {set index 0} {$index < [llength $clock_pins]} {incr index $step} {
+            lappend sample [lindex $clock_pins $index]
+        }
+        set arrival [dict create]
+        foreach corner $corners {
+            dict set arrival $corner [mean_corner_arrival $sample $corner]
+        }
+        set before $arrival
+        set kept ""
+        for {set round 0} {$round < 4} {incr round} {
+            set current [lmap inst $delays {
+                regexp {^(BUFx4|BUFx12f)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> footprint flavour
+                list $footprint $flavour
+            }]
+            set miss_now 0.0
+            foreach corner $corners {
+                set miss_now [expr {max($miss_now, abs([dict get $arrival $corner] - [dict get $targets $corner]))}]
+            }
+            if {$kept eq "" || $miss_now < [lindex $kept 0]} {
+                set kept [list $miss_now $current $arrival]
+            }
+            set best $current
+            set best_miss $miss_now
+            foreach choice [flavour_choices $footprints] {
+                set miss 0.0
+                foreach corner $corners {
+                    set predicted [expr {[dict get $arrival $corner] - [flavour_delay $current $corner] + [flavour_delay $choice $corner]}]
+                    set miss [expr {max($miss, abs($predicted - [dict get $targets $corner]))}]
+                }
+                if {$miss < $best_miss - 0.5} {
+                    set best $choice
+                    set best_miss $miss
+                }
+            }
+            if {$best eq $current} break
+            foreach inst $delays cell $best {
+                set master [$db findMaster [lindex $cell 0]_ASAP7_75t_[lindex $cell 1]]
+                if {[$inst getMaster] ne $master} {
+                    $inst swapMaster $master
+                    incr swapped
+                }
+            }
+            foreach corner $corners {
+                dict set arrival $corner [mean_corner_arrival $sample $corner]
+            }
+        }
+
+        # A flavour's delay depends on the slew it sees, so a prediction can
+        # miss; the best flavours measured are kept.
+        set miss_now 0.0
+        foreach corner $corners {
+            set miss_now [expr {max($miss_now, abs([dict get $arrival $corner] - [dict get $targets $corner]))}]
+        }
+        if {$miss_now > [lindex $kept 0]} {
+            foreach inst $delays cell [lindex $kept 1] {
+                $inst swapMaster [$db findMaster [lindex $cell 0]_ASAP7_75t_[lindex $cell 1]]
+            }
+            set arrival [lindex $kept 2]
+        }
+        set line [format "%s: %d flops, flavours %s" $name [llength $clock_pins] \
+            [join [lmap inst $delays { regsub {^BUF(x[0-9]+f?)_ASAP7_75t_} [[$inst getMaster] getName] {\1_} }] " "]]
+        foreach corner $corners {
+            append line [format ", %s %.1f to %.1f ps (target %.1f)" $corner [dict get $before $corner] \
+                [dict get $arrival $corner] [dict get $targets $corner]]
+        }
+        puts $line
+    }
+    return $swapped
 }
 
 # The buffer's loads go back to its input net

@@ -28,7 +28,21 @@ read_guides $::env(TOP_BUILD)/route.guide
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc $reports/droute_drc.rpt -verbose 1
 
-# Timing at SS on extracted wires
+# Antennas on the detailed routes
+set antenna_count [check_antennas -report_file $reports/droute_antenna.rpt]
+set record [open $reports/droute_antenna_summary.rpt w]
+puts $record "antenna violations on detailed routes: $antenna_count"
+close $record
+if {$antenna_count && [pending_reason tru antenna] eq ""} {
+    stage_fail "$antenna_count antenna violations ($reports/droute_antenna.rpt)"
+}
+
+# The database and DEF are written before extraction, which drops the
+# router's patches. They take their final names once the checks have passed.
+write_db $::env(TOP_BUILD)/7_route.odb.new
+write_def $::env(TOP_BUILD)/7_route.def.new
+
+# Timing at SS and FF on extracted wires
 # The extraction reaches timing through its SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(TOP_BUILD)/7_route.spef
@@ -83,7 +97,11 @@ puts $record [format "hold buffers %d, %.1f um2, %.1f%% of the top's cell area (
     [expr {$hold_area / $square_micron}] [expr {100.0 * $hold_area / $top_area}] [expr {$top_area / $square_micron}]]
 close $record
 
-check_stage tru droute $reports {constraints placement supply slack routed drc} $reports/droute_drc.rpt
+# Slack is judged after the ECO that follows, and only recorded here.
+set record [open $reports/droute_slack.rpt w]
+puts $record [format "worst setup slack %.1f ps, worst hold slack %.1f ps before the ECO" [sta::worst_slack -max] [sta::worst_slack -min]]
+close $record
+check_stage tru droute $reports {constraints placement supply routed drc} $reports/droute_drc.rpt
 
-write_db $::env(TOP_BUILD)/7_route.odb
-write_def $::env(TOP_BUILD)/7_route.def
+file rename -force $::env(TOP_BUILD)/7_route.odb.new $::env(TOP_BUILD)/7_route.odb
+file rename -force $::env(TOP_BUILD)/7_route.def.new $::env(TOP_BUILD)/7_route.def

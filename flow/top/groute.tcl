@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_checked_sdc constraints/tru_func.sdc
 set_propagated_clock [all_clocks]
 set_wire_values
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFASRHQN*}
 
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
@@ -34,58 +34,116 @@ estimate_parasitics -global_routing
 # Tree balance on routed wires
 # Placement estimates price every clock wire as M5, so the south relays,
 # whose feed crosses the lanes on M7, came out 40 to 60 ps early once routed.
-# The top's trees are balanced again on global routes.
-set lane_latency $::env(LANE_LATENCY)
-set view_latency [lane_view_latency [lane_libs SS]]
-if {$view_latency ne ""} {
-    set lane_latency $view_latency
-}
-set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == tru_lane"] -filter "name == clk"]
-set lane_arrival [expr {[mean_arrival $lane_pins] + $lane_latency}]
+# The top's trees are balanced again on global routes, at SS and FF.
+set lane_arrivals [lane_register_arrivals {SS FF}]
 set roots [lmap inst [$block getInsts] {
     if {![regexp {^top_clock_((north|relay)_[0-9]+|request)$} [$inst getName]]} continue
     $inst getName
 }]
 global_route -start_incremental
-balance_top_trees $roots $lane_arrival BUFx4_ASAP7_75t_L \
+balance_top_trees $roots $lane_arrivals \
     {global_route -end_incremental; estimate_parasitics -global_routing; global_route -start_incremental}
 global_route -end_incremental
+
+# The port budgets count from a register near the mean arrival, which the
+# balance has moved, so the SDC picks its reference register again.
+read_checked_sdc constraints/tru_func.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/groute_before_repair.rpt
 report_worst_slack -min >> $reports/groute_before_repair.rpt
 
-# Repair on the routes, hold with scan_en free as after the tree
+# Repair on the routes
+# Hold is repaired here alone, once the trees are balanced at both corners,
+# and with scan_en free so that shift paths from one flop to the next get
+# their buffers too. Capture and shift share every hold buffer.
 repair_design
 repair_timing -setup -setup_margin 0
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+
+# Hold repair slows launch flops and gates that setup paths share, which
+# cost 40 ps at SS, so setup is repaired once more, and hold after it where
+# faster flops broke it again.
+repair_timing -setup -setup_margin 5
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 2
 set_case_analysis 0 [get_ports scan_en]
 hold_crossings_high
 join_south_strip
 detailed_placement
 
 # Routes again from scratch: the incremental update after repair left a few
-# edges over by one track near the APB pins, which a full run clears.
-file delete $reports/groute_congestion.rpt
-global_route -congestion_iterations 50 -allow_congestion -verbose \
-    -congestion_report_file $reports/groute_congestion.rpt
+# edges over by one track near the APB pins, which a full run clears. The
+# router keeps the markers of an earlier route and writes them into the next
+# route's report, so they are dropped first.
+set overflow 0
+foreach iterations {50 100} {
+    set category [$block findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+    file delete $reports/groute_congestion.rpt
+    global_route -congestion_iterations $iterations -allow_congestion -verbose \
+        -congestion_report_file $reports/groute_congestion.rpt
+    set overflow 0
+    if {[file exists $reports/groute_congestion.rpt]} {
+        set file [open $reports/groute_congestion.rpt]
+        set overflow [regexp -all -line {^violation type} [read $file]]
+        close $file
+    }
+    if {!$overflow} break
+}
 
-# Reports at SS, global route wires
+# Antennas on the global routes
+# The kit's technology LEF holds no antenna rules, so the check is expected
+# to find nothing; it runs so that a kit with rules is caught here.
+set antenna_before [check_antennas -report_file $reports/groute_antenna.rpt]
+set diodes 0
+if {$antenna_before} {
+    set diodes [llength [repair_antennas -ratio_margin 30]]
+    detailed_placement
+}
+set antenna_after [check_antennas -report_file $reports/groute_antenna_after.rpt]
+set record [open $reports/groute_antenna_summary.rpt w]
+puts $record "antenna violations on global routes: $antenna_before before repair, $diodes diodes, $antenna_after after"
+close $record
+if {$antenna_after && [pending_reason tru antenna] eq ""} {
+    stage_fail "$antenna_after antenna violations after repair ($reports/groute_antenna_after.rpt)"
+}
+
+# Reports over SS and FF, global route wires
 estimate_parasitics -global_routing
+set top_area 0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        set top_area [expr {$top_area + [[$inst getMaster] getArea]}]
+    }
+}
+set top_area [expr {$top_area / [$block getDbUnitsPerMicron] / [$block getDbUnitsPerMicron]}]
+set hold_buffers 0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        incr hold_buffers
+        set hold_area [expr {$hold_area + [[$inst getMaster] getArea]}]
+    }
+}
+set hold_area [expr {$hold_area / [$block getDbUnitsPerMicron] / [$block getDbUnitsPerMicron]}]
+set record [open $reports/groute_hold.rpt w]
+puts $record [format "hold buffers %d, %.1f um2, %.1f%% of the top's cell area (%.0f um2)" \
+    $hold_buffers $hold_area [expr {100 * $hold_area / $top_area}] $top_area]
+close $record
 report_design_area > $reports/groute_area.rpt
 report_worst_slack -max > $reports/groute_timing.rpt
 report_worst_slack -min >> $reports/groute_timing.rpt
 report_tns >> $reports/groute_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/groute_timing.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/groute_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/groute_hold_paths.rpt
 
 # Overflow: the congestion report lists every congested edge
-set overflow 0
-if {[file exists $reports/groute_congestion.rpt]} {
-    set file [open $reports/groute_congestion.rpt]
-    set overflow [regexp -all -line {^violation type} [read $file]]
-    close $file
-}
 puts "global routing: $overflow congested edges"
 set record [open $reports/groute_overflow.rpt w]
 puts $record "$overflow congested edges"

@@ -87,9 +87,11 @@ proc place_tree_buffer {name master x {row ""}} {
     return $inst
 }
 
+# A net takes its driver's name with a suffix: a netlist can't hold a wire
+# and an instance of one name.
 proc connect_net {name driver loads} {
     global block
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$driver findITerm Y] connect $net
     foreach load $loads {

@@ -18,21 +18,11 @@ if {[info exists ::env(TAP_SPEF)] && [file exists $::env(TAP_SPEF)]} {
     set wires "placement estimate"
 }
 
-# The lane's internal latency comes from its view where one exists, else
-# from the lane's clock tree figure or the plan's budget.
-# Without a view the lane's figure holds at SS only.
-set lane_source "no lane view, figure for SS"
-set lane_latency $::env(LANE_LATENCY)
-if {$corner ne "SS"} {
-    set lane_latency ""
-    set lane_source "no lane view at $corner"
-}
-set view_latency [lane_view_latency $lane_views]
-if {$view_latency ne ""} {
-    set lane_latency $view_latency
-    set lane_source "lane view"
-} elseif {[llength $lane_views]} {
-    set lane_source "lane view without a tree arc"
+# The lane's own insertion is the mean that the lane writes beside its views.
+set lane_latency [lane_insertion $corner]
+set lane_source "lane figure"
+if {$lane_latency eq ""} {
+    set lane_source "no lane figure at $corner"
 }
 
 proc arrival {pin} {
@@ -70,11 +60,12 @@ foreach lane [lsort -dictionary [lmap cell [get_cells -filter "ref_name == tru_l
 }
 lassign [stats $taps] first mean last
 puts $report [format "%-22s %8.1f" "tap spread" [expr {$last - $first}]]
+set lane_mean [expr {$lane_latency eq "" ? "" : $mean + $lane_latency}]
 puts $report "lane internal latency: [expr {$lane_latency eq {} ? {unknown} : "$lane_latency ps"}] ($lane_source)"
 puts $report ""
 
 # Top registers by tree root
-puts $report [format "%-22s %6s %8s %8s %8s" "top tree" "flops" "first" "mean" "last"]
+puts $report [format "%-22s %6s %8s %8s %8s %8s" "top tree" "flops" "first" "mean" "last" "to lanes"]
 set all_top {}
 foreach clock {clk pclk} {
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -93,7 +84,13 @@ foreach net [lsort -dictionary $roots] {
     if {![llength $sinks]} continue
     set values [lmap pin $sinks { arrival $pin }]
     lassign [stats $values] first mean last
-    puts $report [format "%-22s %6d %8.1f %8.1f %8.1f" $net [llength $values] $first $mean $last]
+    set offset [expr {$lane_mean eq "" ? "-" : [format %+.1f [expr {$mean - $lane_mean}]]}]
+    puts $report [format "%-22s %6d %8.1f %8.1f %8.1f %8s" $net [llength $values] $first $mean $last $offset]
+}
+if {$lane_mean ne ""} {
+    set top_mean [lindex [stats [dict get $by_clock clk]] 1]
+    puts $report [format "top registers on clk: mean %.1f, lane registers: mean %.1f, difference %+.1f" \
+        $top_mean $lane_mean [expr {$top_mean - $lane_mean}]]
 }
 puts $report ""
 

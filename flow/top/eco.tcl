@@ -1,0 +1,158 @@
+# Top ECO round on a routed database: tree balance and timing repair on extracted wires
+
+source flow/top/views.tcl
+source flow/common/checks.tcl
+source flow/top/clock.tcl
+source flow/top/band.tcl
+read_repair_corners
+set input $::env(TOP_BUILD)/$::env(ECO_INPUT)
+set output $::env(TOP_BUILD)/$::env(ECO_OUTPUT)
+read_db $input.odb
+set ::clock_tree_built 1
+read_checked_sdc constraints/tru_func.sdc
+set_propagated_clock [all_clocks]
+set_wire_values
+read_spef $input.spef
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFASRHQN*}
+
+set block [ord::get_db_block]
+set reports $::env(TOP_BUILD)/reports
+set stage $::env(ECO_OUTPUT)
+report_worst_slack -max > $reports/${stage}_before.rpt
+report_worst_slack -min >> $reports/${stage}_before.rpt
+
+# Every signal and clock net with its pins and their cells' places, to find
+# the nets that the changes below touch
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
+        }]]
+    }
+    return $pins
+}
+
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-M7 0.0
+set pins_before [net_pins]
+global_route -start_incremental
+
+# Tree balance on extracted wires
+# Global route estimates put the long clock wires 10 to 45 ps later than
+# extraction does (the request tree and the south relays most), so the
+# trees are balanced again here. The first round may add and remove delay
+# cells, whose new nets are timed without wires until they are extracted.
+# The last round only changes the cells' flavours, which it measures exactly.
+set lane_arrivals [lane_register_arrivals {SS FF}]
+set roots [lmap inst [$block getInsts] {
+    if {![regexp {^top_clock_((north|relay)_[0-9]+|request)$} [$inst getName]]} continue
+    $inst getName
+}]
+if {$::env(ECO_LAST)} {
+    puts "delay cells of another flavour: [balance_flavours $roots $lane_arrivals]"
+} else {
+    puts "delay cells added: [balance_top_trees $roots $lane_arrivals {}]"
+}
+
+# Timing repair, hold with scan_en free as on the global routes
+read_checked_sdc constraints/tru_func.sdc
+set_propagated_clock [all_clocks]
+# Setup repair stops short of a near miss when the area it would take counts
+# for more, and the port paths into the lanes sat at -0.5 ps; a higher price
+# on the period lets it finish them.
+# The scan_en tree is constant in both modes, so electrical repair on the
+# way passed it by, and sign-off found its buffers' inputs at 336 ps against
+# the 320 ps limit. It is repaired with scan_en free.
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -hold -hold_margin 3
+set_case_analysis 0 [get_ports scan_en]
+set_opt_config -area_per_period 20
+repair_timing -setup -setup_margin 8
+hold_crossings_high
+join_south_strip
+detailed_placement
+check_placement -verbose
+
+# Routes of the nets that changed
+set rerouted 0
+dict for {name pins} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "nets routed again: $rerouted"
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $reports/${stage}_drc.rpt -verbose 1
+
+# The database and DEF are written before extraction, which drops the
+# router's patches. They take their final names once the checks have passed.
+write_db $output.odb.new
+write_def $output.def.new
+
+# Antennas and timing on extracted wires
+set antenna_count [check_antennas -report_file $reports/${stage}_antenna.rpt]
+if {$antenna_count && [pending_reason tru antenna] eq ""} {
+    stage_fail "$antenna_count antenna violations ($reports/${stage}_antenna.rpt)"
+}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $output.spef
+read_spef $output.spef
+report_worst_slack -max > $reports/${stage}_timing.rpt
+report_worst_slack -min >> $reports/${stage}_timing.rpt
+report_tns >> $reports/${stage}_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/${stage}_timing.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/${stage}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${stage}_hold.rpt
+report_checks -path_delay max -from [get_ports mreq_ready] -group_path_count 3 -fields {fanout cap slew} -digits 1 > $reports/${stage}_request_ready.rpt
+report_checks -path_delay max -from [get_cells u_req_skid.free_entries*] -group_path_count 3 -fields {fanout cap slew} -digits 1 > $reports/${stage}_request_space.rpt
+
+# Figures for CI
+set drc_count 0
+if {[file exists $reports/${stage}_drc.rpt]} {
+    set file [open $reports/${stage}_drc.rpt]
+    set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+}
+set hold_buffers 0
+set hold_area 0
+set top_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    incr top_area $area
+    if {[string match hold* [$inst getName]]} {
+        incr hold_buffers
+        incr hold_area $area
+    }
+}
+set square_micron [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+set record [open $reports/${stage}_figures.rpt w]
+puts $record [format "worst over SS and FF: setup %.1f ps, hold %.1f ps; %d DRC violations, %d antenna violations; %d nets routed again" \
+    [sta::worst_slack -max] [sta::worst_slack -min] $drc_count $antenna_count $rerouted]
+puts $record [format "hold buffers %d, %.1f um2, %.1f%% of the top's cell area (%.0f um2)" $hold_buffers \
+    [expr {$hold_area / $square_micron}] [expr {100.0 * $hold_area / $top_area}] [expr {$top_area / $square_micron}]]
+close $record
+
+# Slack is judged after the last round.
+set checks {constraints placement supply routed drc}
+if {$::env(ECO_LAST)} {
+    lappend checks slack
+} else {
+    set record [open $reports/${stage}_slack.rpt w]
+    puts $record [format "worst setup slack %.1f ps, worst hold slack %.1f ps before the last round" [sta::worst_slack -max] [sta::worst_slack -min]]
+    close $record
+}
+check_stage tru $stage $reports $checks $reports/${stage}_drc.rpt
+
+file rename -force $output.odb.new $output.odb
+file rename -force $output.def.new $output.def

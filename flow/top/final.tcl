@@ -1,0 +1,100 @@
+# Top fill, final database, DEF and netlist, extraction and timing at SS and FF
+
+source flow/top/views.tcl
+source flow/common/checks.tcl
+source flow/top/clock.tcl
+read_repair_corners
+read_db $::env(TOP_BUILD)/7_3_eco.odb
+set ::clock_tree_built 1
+read_checked_sdc constraints/tru_func.sdc
+set_propagated_clock [all_clocks]
+set_wire_values
+
+set top_build $::env(TOP_BUILD)
+set reports $top_build/reports
+set block [ord::get_db_block]
+
+# Fill
+# Plain fillers only, of every flavour so that each implant gets its own.
+# Decap cells put in after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+# Database, DEF and netlist
+# They are written before extraction, which drops the router's patches, and
+# take their final names only once the checks below have passed. The netlist
+# leaves out the fill and tap cells, which have no logic pins.
+write_db $top_build/6_final.odb.new
+write_def $top_build/6_final.def.new
+set physical_cells [lsort -unique [lmap inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    expr {[regexp {^(FILLER|TAPCELL|DECAP)} $master] ? $master : [continue]}
+}]]
+write_verilog -remove_cells $physical_cells $top_build/6_final.v.new
+
+# Extraction and timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $top_build/6_final.spef
+read_spef $top_build/6_final.spef
+
+set timing $reports/final_timing.rpt
+report_worst_slack -max > $timing
+report_worst_slack -min >> $timing
+report_tns >> $timing
+foreach corner {SS FF} {
+    set file [open $timing a]
+    puts $file "\ncorner $corner"
+    close $file
+    report_checks -path_delay min_max -corner $corner -format slack_only >> $timing
+}
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+set_case_analysis 0 [get_ports scan_en]
+report_design_area >> $timing
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/final_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/final_hold.rpt
+report_checks -path_delay max -from [get_ports mreq_ready] -group_path_count 3 -fields {fanout cap slew} -digits 1 > $reports/final_request_ready.rpt
+
+# Cells, fill and hold buffers
+set counts [dict create]
+set areas [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set kind [expr {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName] -> prefix] ? $prefix : "logic"}]
+    if {[string match hold* [$inst getName]]} {
+        set kind hold
+    }
+    dict incr counts $kind
+    if {![dict exists $areas $kind]} {
+        dict set areas $kind 0.0
+    }
+    dict set areas $kind [expr {[dict get $areas $kind] + [$master getArea]}]
+}
+set square_micron [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+set record [open $reports/final_cells.rpt w]
+dict for {kind count} $counts {
+    puts $record [format "%-8s %7d %10.1f um2" $kind $count [expr {[dict get $areas $kind] / $square_micron}]]
+}
+set cell_area [expr {([dict get $areas logic] + [dict get $areas hold]) / $square_micron}]
+puts $record [format "hold buffers %d, %.1f um2, %.1f%% of the top's cell area (%.0f um2, fill and taps left out)" \
+    [dict get $counts hold] [expr {[dict get $areas hold] / $square_micron}] \
+    [expr {100.0 * [dict get $areas hold] / $square_micron / $cell_area}] $cell_area]
+close $record
+
+# A netlist can't hold a wire and an instance of one name.
+foreach inst [$block getInsts] {
+    set instance_names([$inst getName]) 1
+}
+foreach net [$block getNets] {
+    if {[info exists instance_names([$net getName])]} {
+        stage_fail "net [$net getName] has the name of an instance"
+    }
+}
+
+check_stage tru final $reports {constraints placement supply slack routed}
+
+foreach name {6_final.odb 6_final.def 6_final.v} {
+    file rename -force $top_build/$name.new $top_build/$name
+}
