@@ -14,6 +14,16 @@ set lane_dir $::env(LANE_DIR)
 set reports $lane_dir/reports
 file mkdir $reports
 
+# The hard placement blockages at the slice banks' read-data pins have done their work once the cells are
+# placed. The filler leaves blocked sites empty, and a row cut there leaves wells without a tap, so they go
+# before the fill.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Plain fillers only, of every flavour so that each implant gets its own: decap cells put in after
 # routing can break spacing to the wires.
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

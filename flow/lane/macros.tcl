@@ -151,4 +151,76 @@ dict for {bottom banks} $slice_rows {
   }
 }
 
+# Keep-outs at the read-data pins of the slice banks
+# The 64 rdata pins of a slice bank lie in the lowest 6.1 um of its pin edge, and most of their loads stand in
+# the corridor below. Each read-data wire leaves its pin on M4 and turns down round the bank's corner, so
+# cells beside the pins and just under the corner took the M2 and M3 tracks that these turns need, and the
+# router left most of its violations there. Hard blockages keep those places free, also in legalization.
+# They cover only free sites, because the check after legalization fails on a tap under a hard blockage.
+set fixed {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    lappend fixed [$inst getBBox]
+  }
+}
+
+proc keep_out {x0 y0 x1 y1} {
+  global block fixed
+  set count 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set left [expr {max($x0, [$box xMin])}]
+    set right [expr {min($x1, [$box xMax])}]
+    set taken {}
+    foreach cell $fixed {
+      if {[$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin] && [$cell xMin] < $right && [$cell xMax] > $left} {
+        lappend taken [list [$cell xMin] [$cell xMax]]
+      }
+    }
+    foreach span [lsort -integer -index 0 $taken] {
+      lassign $span start end
+      if {$start > $left} {
+        odb::dbBlockage_create $block $left [$box yMin] $start [$box yMax]
+        incr count
+      }
+      set left [expr {max($left, $end)}]
+    }
+    if {$right > $left} {
+      odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]
+      incr count
+    }
+  }
+  return $count
+}
+
+set keepout_width 2.5
+set keepout_under 2.0
+set keepout_depth 2.16
+set read_top 0
+foreach mterm [[[$block findInst [lindex $slice_banks 0]] getMaster] getMTerms] {
+  if {[string match rdata_out* [$mterm getName]]} {
+    set read_top [expr {max($read_top, [[$mterm getBBox] yMax])}]
+  }
+}
+set read_band [expr {$read_top + round(1.08 * $dbu)}]
+set pieces 0
+foreach name $slice_banks {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set pin_x [$box xMax]
+    set side 1
+  } else {
+    set pin_x [$box xMin]
+    set side -1
+  }
+  set outer [expr {$pin_x + $side * round($keepout_width * $dbu)}]
+  set inner [expr {$pin_x - $side * round($keepout_under * $dbu)}]
+  set low [expr {[$box yMin] - round($keepout_depth * $dbu)}]
+  incr pieces [keep_out [expr {min($pin_x, $outer)}] $low [expr {max($pin_x, $outer)}] [expr {[$box yMin] + $read_band}]]
+  incr pieces [keep_out [expr {min($inner, $pin_x)}] $low [expr {max($inner, $pin_x)}] [$box yMin]]
+}
+puts "read-data keep-outs: $pieces row pieces"
+
 write_db $::env(LANE_DIR)/2_2_macros.odb

@@ -27,6 +27,14 @@ dict for {master pin} $ties {
 }
 
 # placement
+# The placer's routability estimate counted on 95% of the tracks and saw the slice corridor at 0.9 of capacity,
+# so it spread nothing there, while the router filled about 80% of M3 to M5 in that corridor and its channel
+# before it gave up. These shares are what the router could fill, M2 less for pin access and M5 more, since
+# its straps are counted already. They are for placement alone: global routing keeps its own.
+set_routing_layers -signal M2-M5
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3-M4 0.2
+set_global_routing_layer_adjustment M5 0.1
 global_placement -timing_driven -routability_driven -density 0.65
 
 # repair

@@ -1,4 +1,4 @@
-# Routing ECO on the routed lane: the router's last violations are routed again with their neighbours
+# Routing ECO on the routed lane: the router's last violations are routed again with their nearest neighbours
 
 source flow/common/platform.tcl
 source flow/common/checks.tcl
@@ -15,6 +15,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set reports $::env(LANE_DIR)/reports
 set drc_report $reports/route_eco_drc.rpt
+set round_report $reports/route_eco_round.rpt
+set unchecked $::env(LANE_DIR)/5_2_route_unchecked.odb
 file copy -force $reports/route_drc.rpt $drc_report
 
 proc markers {report} {
@@ -24,7 +26,7 @@ proc markers {report} {
   regexp -all -inline {violation type: [^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text
 }
 
-# Signal nets named in a marker, and those with a wire shape within the reach of one
+# Signal nets named in a marker, and those with a wire shape within a few tracks of one
 proc nets_at {report reach} {
   global block dbu
   set windows {}
@@ -42,7 +44,7 @@ proc nets_at {report reach} {
   set walker [odb::dbWireShapeItr]
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN}} continue
     set box [$wire getBBox]
     set near {}
     foreach window $windows {
@@ -73,19 +75,37 @@ proc nets_at {report reach} {
   return $nets
 }
 
-# The violations left sit on wires that the router does not take up again by itself. Each round takes the
-# wires off the nets in a marker and off every net that passes near one (within a micron in the first round,
-# two in the second, and so on), then routes those nets again around the wires that stay.
-for {set round 1} {$round <= 4 && [llength [markers $drc_report]]} {incr round} {
-  set nets [nets_at $drc_report $round]
+# Each round takes the wires off the nets in a marker and off their neighbours within 0.2 um, about four
+# tracks, and routes them again around the wires that stay. A wider rip-up once took 11,000 to 14,000 nets and
+# left more violations than it started with. Only a round that lowers the count is kept: the database and the
+# report on disk are always those of the best round, and the loop ends at the first round that gains nothing.
+set best [expr {[llength [markers $drc_report]] / 6}]
+puts "routing ECO: $best violations from detailed routing"
+file copy -force $::env(LANE_DIR)/5_2_droute.odb $unchecked
+for {set round 1} {$round <= 3 && $best > 0} {incr round} {
+  set nets [nets_at $drc_report 0.2]
   foreach net $nets {
     odb::dbWire_destroy [$net getWire]
   }
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $drc_report -droute_time_limit 300
-  puts "routing ECO round $round: [llength $nets] nets routed again, [expr {[llength [markers $drc_report]] / 6}] violations left"
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $round_report -droute_time_limit 120
+  set count [expr {[llength [markers $round_report]] / 6}]
+  puts "routing ECO round $round: [llength $nets] nets routed again, $count violations left"
+  if {$count >= $best} {
+    puts "routing ECO: round $round is not kept, the route of $best violations stands"
+    break
+  }
+  set failures $::stage_failures
+  check_routed
+  if {[llength $::stage_failures] > [llength $failures]} {
+    set ::stage_failures $failures
+    puts "routing ECO: round $round left nets without wires and is not kept"
+    break
+  }
+  set best $count
+  file copy -force $round_report $drc_report
+  write_db $unchecked
 }
 
-# The routed database is kept for inspection when the checks fail.
-write_db $::env(LANE_DIR)/5_2_route_unchecked.odb
-check_stage tru_lane route_eco $reports {routed drc} $drc_report
-file rename -force $::env(LANE_DIR)/5_2_route_unchecked.odb $::env(LANE_DIR)/5_2_route.odb
+# The best database is kept for inspection when the checks fail.
+check_stage tru_lane route_eco $reports {drc} $drc_report
+file rename -force $unchecked $::env(LANE_DIR)/5_2_route.odb
