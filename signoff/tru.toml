@@ -40,6 +40,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains 32 to 35 through the top are stitched after placement; chains 0 to 31 pass through the lanes, which stitch their own"
 
+# The register decode uses the word address, as the interface specification says (section Registers).
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB registers are 32-bit words, so the two byte-address bits are ignored"
+
 # Asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
