@@ -1,0 +1,15 @@
+name,figure,value
+tru_lane,bench_cycles,8647
+tru_lane,bench_tuples_per_kcycle,1000
+tru_lane,cell_area_um2,7002.03
+tru_lane,core_area_um2,17446.3
+tru_lane,die_area_um2,17815.1
+tru_lane,excepted_endpoints,0
+tru_lane,exceptions,2
+tru_lane,hold_slack_ns,0.010683
+tru_lane,period_ns,0.714
+tru_lane,power_mw,193.817
+tru_lane,setup_slack_ns,0.027258
+tru_lane,synth_cells,39135
+tru_lane,timed_endpoints,38106
+tru_lane,wire_length_um,411469
