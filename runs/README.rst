@@ -119,3 +119,83 @@ estimated wires.
      - lane 38, top 0
      - n/a
      - `CI rehearsal <2026-12-22_ci_rehearsal.rst>`_
+   * - lane sign-off, whole, 2026-12-23 00:44 UTC
+     - lane
+     - sign-off (lane of 22:45 UTC)
+     - +21.0 (sign-off)
+     - 0
+     - +6.1
+     - n/a
+     - 54 (router), 2 (deck)
+     - 6,996
+     - `Stray return to an inactive column <2026-12-23_stray_return.rst>`_
+   * - lane routed clean, before the freeze, 01:26 UTC
+     - lane
+     - final, GDS, views
+     - +14.5 (FF +145.9)
+     - 0
+     - +10.7
+     - 16
+     - 0
+     - n/a
+     - `Lane routed clean <2026-12-23_lane_route_clean.rst>`_
+   * - lane on the frozen RTL, first-step flow, 03:10 UTC
+     - lane
+     - detailed route (failed)
+     - n/a
+     - n/a
+     - n/a
+     - 4 tracks
+     - 1,141
+     - n/a
+     - `Lane routed clean <2026-12-23_lane_route_clean.rst>`_
+   * - lane on the frozen RTL, final flow, 04:16 UTC
+     - lane
+     - final, GDS, views
+     - +24.4 (FF +139.8)
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 7,002
+     - `Lane routed clean <2026-12-23_lane_route_clean.rst>`_
+   * - top closed after routing, 03:58 UTC
+     - top
+     - final, merged GDS
+     - +1.3
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 8,316
+     - `Top closed after routing <2026-12-23_top_close.rst>`_
+   * - top with the final lane, 04:26 UTC
+     - top
+     - final, merged GDS
+     - +4.0 (flow), -2.4 (sign-off)
+     - -2.6 (sign-off)
+     - +0.7 (flow), +1.4 (sign-off)
+     - 0
+     - 0
+     - 8,277
+     - `Top closed after routing <2026-12-23_top_close.rst>`_
+   * - top, ECO setup margin 15 ps, 04:37 UTC (scratch)
+     - top
+     - final
+     - +4.1 (flow)
+     - 0
+     - +0.7 (flow)
+     - 0
+     - 0
+     - 8,316
+     - no gain; the margin stays at 8 ps
+   * - mutant draws after the freeze
+     - both (RTL)
+     - testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Mutant draws and coverage after the RTL freeze <2026-12-23_mutants.rst>`_

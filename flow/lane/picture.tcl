@@ -10,4 +10,4 @@ foreach lef $::env(LANE_MACRO_LEFS) {
 }
 read_def $::env(LANE_DIR)/6_final.def
 
-save_image -width 700 $::env(LANE_DIR)/lane.png
+save_image -width 240 $::env(LANE_DIR)/lane.png
