@@ -51,17 +51,21 @@ $(FLAT_DIR)/inputs/tru_route.v: $(FLAT_DIR)/inputs.digest flow/flat/netlist.tcl
 	  || { tail -20 $(FLAT_DIR)/logs/netlist.log; exit 1; }
 
 $(FLAT_DIR)/inputs/tru.v: $(FLAT_DIR)/inputs.digest $(FLAT_OWN_NETLIST)
+	@mkdir -p $(@D)
 	$(FLAT_STRIP) $(FLAT_TOP_NETLIST) > $@
 
 $(FLAT_DIR)/inputs/tru_lane.v: $(FLAT_DIR)/inputs.digest
+	@mkdir -p $(@D)
 	$(FLAT_STRIP) $(FLAT_LANE_NETLIST) > $@
 
 # The parasitics are copied once, so that all four sessions read the same files even while the levels'
 # own flows write new ones.
 $(FLAT_DIR)/inputs/tru.spef: $(FLAT_DIR)/inputs.digest
+	@mkdir -p $(@D)
 	cp $(FLAT_TOP_SPEF) $@
 
 $(FLAT_DIR)/inputs/tru_lane.spef: $(FLAT_DIR)/inputs.digest
+	@mkdir -p $(@D)
 	cp $(FLAT_LANE_SPEF) $@
 
 # One session for each mode and corner
