@@ -82,7 +82,7 @@ page buffer valid clear of one tag (top 9)            The valid bit of tag t is 
 decoder ``page_end`` outside PAGE_CHECK (top 92)      Wrong only in PAGE_WAIT and PAGE_CHECK, and every
                                                       flag computed then is flushed at PAGE_BOUNDS. The
                                                       proof was undecided.
-decoder ``page_first`` on a page error (top 105, 106 after)      Changes only in HALT, where nothing reads it before
+decoder ``page_first`` on a page error (top 105)      Changes only in HALT, where nothing reads it before
                                                       the next START. The proof was undecided.
 decoder ``run_base_row`` on leaving a page (lane 91)  PAGE_TEST sets the same value before it is used.
                                                       Not proved.
