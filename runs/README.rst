@@ -199,3 +199,33 @@ estimated wires.
      - n/a
      - n/a
      - `Mutant draws and coverage after the RTL freeze <2026-12-23_mutants.rst>`_
+   * - lane sign-off, whole, with ``--record``, 04:20 UTC
+     - lane
+     - sign-off: SIGNOFF PASS
+     - +27.3 (sign-off)
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 7,002
+     - `Sign-off excerpts <signoff_excerpts.txt>`_
+   * - CI rehearsal, fresh clone, 04:59 UTC
+     - both
+     - final GDS, both levels
+     - lane +24.4, top +4.0 (flow)
+     - 0
+     - lane +11.2, top +0.7
+     - 0
+     - 0
+     - n/a
+     - `CI rehearsal on the frozen RTL <2026-12-23_ci_rehearsal.rst>`_
+   * - top sign-off, whole, with ``--record``, 04:53 UTC
+     - top
+     - sign-off: SIGNOFF OPEN (ir, slack)
+     - -2.4 (sign-off)
+     - -2.6
+     - +1.4
+     - 0
+     - 0
+     - 8,277
+     - `Sign-off excerpts <signoff_excerpts.txt>`_

@@ -1,4 +1,19 @@
 name,figure,value
+tru,bench_cycles,8647
+tru,bench_tuples_per_kcycle,1000
+tru,cell_area_um2,8277.15
+tru,core_area_um2,185185
+tru,die_area_um2,185185
+tru,excepted_endpoints,4064
+tru,exceptions,14
+tru,hold_slack_ns,0.001394
+tru,max_delays_ns,0.714
+tru,period_ns,0.714
+tru,power_mw,1579.62
+tru,setup_slack_ns,-0.002409
+tru,synth_cells,38858
+tru,timed_endpoints,62170
+tru,wire_length_um,707942
 tru_lane,bench_cycles,8647
 tru_lane,bench_tuples_per_kcycle,1000
 tru_lane,cell_area_um2,7002.03
