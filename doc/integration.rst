@@ -93,9 +93,18 @@ Power
 The block's supplies are VDD and VSS, with its top straps on M9. We place the
 bump sites of each rail at a 50 um pitch in both directions over the block,
 with the VDD sites offset from the VSS sites by 25 um along the long side. The
-block's IR drop is analysed from those sites, and its share of the drop budget
-(specification, section Power) starts at the bumps. The drop in the package
-and in the accelerator above the bumps comes on top.
+block's IR drop is to be analysed from those sites, and its share of the drop
+budget (specification, section Power) starts at the bumps. The drop in the
+package and in the accelerator above the bumps comes on top.
+
+So far the sign-off runs take every M9 pin shape of the top as an ideal supply,
+which is kinder than the bump sites. Even so the top drops 27.9% (VDD) and
+30.0% (VSS) against its 2%, because its M6 and M7 straps are far too thin for
+the eight lanes' 1.55 W, so its grid has to be redesigned before the bump sites
+are worth modelling. Each lane alone drops 0.70% and 0.73% against its 1%, with
+its 27 M5 pin shapes per rail as the supply. The lane's supply pins include 16
+short pieces over its register-file banks, which the top's M6 straps cross at
+least twice each.
 
 Each register-file macro is taken at 3 mW, because the macro model has no
 power data, so the block's power figures are estimates until the macro gets a
