@@ -13,7 +13,7 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/targets.mk
 
-.PHONY: help ci check-floorplan
+.PHONY: help ci signoff check-floorplan
 help:
 	@echo "lane:  make lane-synth | lane-floorplan | lane-abstract | lane-place | lane-cts | lane-route | lane-final"
 	@echo "       make lane-views | lane-ci | lane-signoff | lane-early"
@@ -23,10 +23,16 @@ help:
 	@echo "flat:  make flat-timing | flat-timing-bad-input"
 	@echo "targets: make check-targets | check-targets-bad-input | check-floorplan"
 	@echo "ci:    make ci (every check of a landing)"
+	@echo "sign-off: make signoff (both levels to GDS, the sign-off command on each, our own checks)"
 
 # every check of a landing: sign-off of the RTL and testbench, the flow of both levels, early sign-off, floorplan
 ci:
 	bash scripts/ci.sh
+
+# both levels rebuilt to GDS, the sign-off command on the lane and then the top, and our own checks;
+# it fails unless both levels give SIGNOFF PASS and every check passes
+signoff:
+	bash scripts/signoff.sh
 
 check-floorplan:
 	python3 scripts/check_floorplan.py lane $(BUILD)/lane/3_3_place.def

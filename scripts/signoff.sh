@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# Sign-off of the whole block: both levels rebuilt to GDS, the sign-off command on each, and our own checks.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/signoff_logs
+mkdir -p "$log_dir"
+rm -f "$log_dir"/*.result
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name started $(date -u '+%H:%M UTC')"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    echo pass > "$log_dir/$name.result"
+    echo "--- $name passed in $((SECONDS - start)) s"
+  else
+    echo fail > "$log_dir/$name.result"
+    echo "--- $name FAILED in $((SECONDS - start)) s; last lines of $log_dir/$name.log:"
+    tail -25 "$log_dir/$name.log"
+  fi
+}
+
+# The command exits 0 on SIGNOFF OPEN as well, and only SIGNOFF PASS signs a level off.
+signoff_level() {
+  local config=$1
+  local jobs=$2
+  local report=build/signoff/$(basename "$config" .toml)/report.json
+  rm -f "$report"
+  signoff run "$config" -j "$jobs" --record || return 1
+  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' "$report"
+}
+
+# Lane first: the top's levels check reads the lane's report
+step lane-flow make lane-ci
+( step lane-signoff signoff_level signoff/tru_lane.toml "${SIGNOFF_JOBS:-6}"
+  step lane-scan make scan-flush ) &
+lane_jobs=$!
+step top-flow make top-ci
+wait "$lane_jobs"
+
+# The top's run is the heaviest, so our own checks of the finished block go beside it two at a time.
+( step top-signoff signoff_level signoff/tru.toml "${SIGNOFF_JOBS:-8}" ) &
+top_job=$!
+step top-scan make scan-flush-top
+step four-state bash tools/xcheck.sh
+step flat-timing make flat-timing
+step targets make check-targets
+step lane-floorplan python3 scripts/check_floorplan.py lane build/lane/3_3_place.def
+step top-floorplan python3 scripts/check_floorplan.py top build/top/5_place.def
+wait "$top_job"
+
+passed=$(grep -lx pass "$log_dir"/*.result | wc -l)
+failed=$(grep -lx fail "$log_dir"/*.result | wc -l)
+echo
+for result in $(grep -lx fail "$log_dir"/*.result); do
+  echo "failed: $(basename "$result" .result)"
+done
+echo "signoff: $passed passed, $failed failed, ${SECONDS} s"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
