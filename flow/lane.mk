@@ -52,7 +52,8 @@ export LANE_ROUTED
 $(eval $(call lane_stamp,final,flow/lane/final.tcl $(LANE_TIMED),$(LANE_ROUTED),$(LAYOUT_RUN)))
 $(eval $(call lane_stamp,gds,$(LANE_GDS_INPUTS),$(LANE_DIR)/6_final.def,$(GDS_MERGE)))
 $(eval $(call lane_stamp,views,flow/lane/views.tcl $(LANE_TIMED),$(LANE_DIR)/6_final.odb,$(LAYOUT_RUN)))
-$(eval $(call lane_stamp,picture,flow/lane/picture.tcl,$(LANE_DIR)/6_final.def,$(PICTURE_RUN)))
+$(eval $(call lane_stamp,picture_place,flow/lane/picture.tcl $(LANE_DIR)/3_3_place.def,$(LANE_DIR)/3_3_place.odb,$(PICTURE_RUN)))
+$(eval $(call lane_stamp,picture_route,flow/lane/picture.tcl,$(LANE_DIR)/6_final.def,$(PICTURE_RUN)))
 
 # run a layout stage: its script, a log, and the time it took
 lane_layout = mkdir -p $(LANE_DIR)/logs && /usr/bin/time -f '%e s' -o $(LANE_DIR)/logs/$(1).time \
@@ -136,11 +137,15 @@ $(LANE_DIR)/views/tru_lane.lef: $(LANE_STAMPS)/views.sha
 	cat $(LANE_DIR)/views/insertion_SS.txt $(LANE_DIR)/views/insertion_FF.txt >> $(LANE_DIR)/STATUS
 	echo "abstract $@ of the routed lane written $$(date -u '+%Y-%m-%d %H:%M UTC')" >> $(LANE_DIR)/STATUS
 
-$(LANE_DIR)/lane.png: $(LANE_STAMPS)/picture.sha
-	QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/lane/picture.tcl > $(LANE_DIR)/logs/picture.log 2>&1 \
-	  || { tail -20 $(LANE_DIR)/logs/picture.log; exit 1; }
+# 8 pictures of the placed and the routed lane, with the open tools
+LANE_PICTURE_DEF_place := $(LANE_DIR)/3_3_place.def
+LANE_PICTURE_DEF_route := $(LANE_DIR)/6_final.def
+$(LANE_DIR)/lane_%.png: $(LANE_STAMPS)/picture_%.sha
+	QT_QPA_PLATFORM=offscreen PICTURE_VIEW=$* PICTURE_DEF=$(LANE_PICTURE_DEF_$*) PICTURE_PNG=$@ \
+	  $(PICTURE_RUN) flow/lane/picture.tcl > $(LANE_DIR)/logs/picture_$*.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/picture_$*.log; exit 1; }
 
-.PHONY: lane-synth lane-floorplan lane-abstract lane-place lane-cts lane-route lane-final lane-views lane-ci \
+.PHONY: lane-synth lane-floorplan lane-abstract lane-place lane-cts lane-route lane-final lane-views lane-picture lane-ci \
         lane-signoff lane-early lane-clean FORCE
 FORCE:
 lane-synth: $(LANE_DIR)/1_synth.v
@@ -149,8 +154,9 @@ lane-abstract: $(LANE_DIR)/abstract/tru_lane.lef
 lane-place: $(LANE_DIR)/reports/place_timing.rpt
 lane-cts: $(LANE_DIR)/4_1_cts.odb
 lane-route: $(LANE_DIR)/5_2_route.odb
-lane-final: $(LANE_DIR)/6_final.gds $(LANE_DIR)/lane.png
+lane-final: $(LANE_DIR)/6_final.gds lane-picture
 lane-views: $(LANE_DIR)/views/tru_lane.lef
+lane-picture: $(LANE_DIR)/lane_place.png $(LANE_DIR)/lane_route.png
 
 # Every stage from the clock tree on ends with its checks and writes no stage database when one fails, so the
 # flow stops there.

@@ -204,13 +204,20 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.digest
 	mv $(TOP_BUILD)/gds/tru_merged.gds $@; \
 	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(TOP_BUILD)/logs/times.txt
 
-# Picture of the final top, with the open tools
-top-picture: $(TOP_BUILD)/top.png
+# Pictures of the placed and the final top, with the open tools
+top-picture: $(TOP_BUILD)/top_place.png $(TOP_BUILD)/top_route.png
 
-$(TOP_BUILD)/top.png: $(TOP_BUILD)/6_final.def flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD=$(TOP_BUILD) LANE_LEF=$(LANE_LEF) \
-	PICTURE_DEF=$(TOP_BUILD)/6_final.def $(PICTURE_RUN) flow/top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
+define top_picture
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LANE_LEF=$(LANE_LEF) \
+	PICTURE_VIEW=$(1) PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) flow/top/picture.tcl > $(TOP_BUILD)/logs/picture_$(1).log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/picture_$(1).log; exit 1; }
+endef
+
+$(TOP_BUILD)/top_place.png: $(TOP_BUILD)/5_place.def flow/top/picture.tcl
+	$(call top_picture,place)
+
+$(TOP_BUILD)/top_route.png: $(TOP_BUILD)/6_final.def flow/top/picture.tcl
+	$(call top_picture,route)
 
 # Constraints and taps on the placed top
 TOP_EARLY_RUN = signoff run signoff/tru.toml -j $(THREADS) --early $(TOP_BUILD)/5_place.def --out $(BUILD)/signoff_early_top

@@ -5,6 +5,13 @@ One row a run that decided something, newest last. Slack is the worst at SS unle
 SS and FF together; the record beside each row gives its cause and fix. Placement and global-route figures use
 estimated wires.
 
+The layout pictures are copied from the build. ``make top-picture`` writes tru_place.png and tru_route.png (as
+build/top/top_place.png and top_route.png), and ``make lane-picture`` writes tru_lane_place.png and
+tru_lane_route.png (as build/lane/lane_place.png and lane_route.png). Lanes and register files are teal, logic
+green and flops purple, the supply grid shows M8 and M9 at the top and M5 in the lane, and the clock tree is
+yellow, with the lane's leaf nets in green and the top's own trees in purple. The routed views leave out the
+signal wires.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 8 12 9 10 8 9 6 12 24
