@@ -713,13 +713,14 @@ Errors
 
 An error bit is sticky until a core reset, and START does not clear it. On
 any error the core stops admitting (``rid_ready`` low) and stops making
-requests. It goes on retiring the slots that are complete in every active
-column and emitting them. A slot that is not complete when the error is
-found never completes. The lanes then release every returned line without
-decoding it, so returns keep flowing and each released line returns its
-credit. The stream waits for a core reset. Because tuples leave in admission
-order, the tuples of a stream with an error are a prefix of its admitted
-rows.
+requests. Up to two requests that wait in the south strip are still offered
+on ``mreq_*`` after the error, and the memory side must accept them. The core
+goes on retiring the slots that are complete in every active column and
+emitting them. A slot that is not complete when the error is found never
+completes. The lanes then release every returned line without decoding it, so
+returns keep flowing and each released line returns its credit. The stream
+waits for a core reset. Because tuples leave in admission order, the tuples
+of a stream with an error are a prefix of its admitted rows.
 
 A batch with a COUNT or ORDER error is checked in the port register, so
 batches may complete a transfer behind it before ``rid_ready`` falls. These
@@ -734,6 +735,37 @@ the memory side as well.
 A return flagged by the top's check may be decoded by the lane in the few
 cycles before the error reaches it, so tuples emitted after a TAG error may
 hold wrong values.
+
+Stray return on the next tag
+----------------------------
+
+A stray return is one on a tag that is not outstanding. When it lands on the
+tag that an active column reads next, the lane cannot tell it from the line
+it waits for and takes it as its next stream line. This can happen whenever
+nothing is outstanding on the column, for example before its first request
+has left the block or after it has read its whole stream. The outcome is the
+same in each case:
+
+* The top's return check sets TAG and column flag c, and the block stops
+  admitting and requesting as after any error.
+* The lane releases the line in tag order, and ``mrsp_credit[c]`` pulses once
+  for it within 16 cycles of the return. This gives back the credit that the
+  memory side spent on it.
+* The top does not count this release against the column's requests, so its
+  count of lines outstanding never goes below zero. If every admitted row
+  has already been emitted, STOP still brings the core to IDLE with no line
+  in flight.
+* The lane may decode the line before the error reaches it. Column c may
+  then also set PAGE, RUN or BEYOND, and tuples emitted after the error may
+  hold wrong values in column c. The other columns set no flag and keep
+  their values.
+* If the column's request for that tag was waiting in the south strip, it is
+  still sent, and its line comes back after the lane has moved past the tag.
+  That line is held and never released, so its credit does not come back
+  before the core reset.
+
+As after any other error, a core reset with the memory side clears it all,
+and neither START nor an APB reset alone clears ``ERROR``.
 
 Resets
 ======
@@ -1058,6 +1090,7 @@ Lane rules:
 * ``sts_error`` bits stay set until ``rst_n``.
 
 The top keeps, for each lane, four staging credits, and for each column the
-lines requested less the lines released (at most 128) and a completion pointer
+lines requested less the lines released (0 to 128, a release that no request
+covers is not counted) and a completion pointer
 (the sum of ``done_count``). The retire loop and the slot reuse margin are in
 the specification, sections Latency budgets and Slot reuse.

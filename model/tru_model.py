@@ -684,6 +684,17 @@ TAG_FAULTS = [
     ("TAG: return for inactive column 6", 6, 3),
 ]
 
+# stray returns on the tag that an active column reads next, with nothing outstanding on it: kind 4 after
+# the column's last line, kinds 5 and 6 before its first request is sent; kind 5 carries the line that the
+# tag will hold, so the lane decodes it as the real line
+NEXT_TAG_FAULTS = [
+    ("TAG: stray return on the next tag of column 1, after its last line", 1, 4),
+    ("TAG: stray return on the next tag of column 6, after its last line", 6, 4),
+    ("TAG: stray return on tag 0 of column 0 before its first request, with line 0", 0, 5),
+    ("TAG: stray return on tag 0 of column 3 before its first request, with line 0", 3, 5),
+    ("TAG: stray return on tag 0 of column 5 before its first request, with noise", 5, 6),
+]
+
 
 def case_errors(rng):
     streams = []
@@ -717,6 +728,16 @@ def case_errors(rng):
             count = int(note.split()[-1])
             bad = (count, [last + 1 + i for i in range(8)])
         streams.append(Stream(columns, 0xFF, batches + [bad], note))
+
+    # These streams draw from a generator of their own, seeded from the case's, so that the streams above
+    # and their encoding noise stay as they were.
+    own = random.Random(str(rng.getstate()))
+    for note, column, kind in NEXT_TAG_FAULTS:
+        first = 0x0E_0000_0000 + len(streams) * 0x100_0000
+        rows, columns = error_base(own, first, 400)
+        stream = Stream(columns, 0xFF, make_batches(own, rows), note)
+        stream.extra = column << 4 | kind
+        streams.append(stream)
     return streams
 
 
