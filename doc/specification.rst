@@ -767,3 +767,10 @@ inactive lane release stray returns undecoded. From there on, a change under
 ``rtl/`` needs a reason from a report, a review or a failing test, and its
 commit message gives that reason. CI runs the sign-off command's coverage
 check on both levels from the freeze on.
+
+One such change has been made in the top. A stray return on the tag that an
+active column reads next made the request arbiter and the return check count
+a release that no request covered, so their counts went below zero and the
+stream never went idle (``test=errors``, streams 104 to 108). Both counts now
+stay at zero on such a release, as the interface specification, section
+Errors, requires. The lane is unchanged, so its sign-off stands.

@@ -136,7 +136,7 @@ module tru_req_arb
 
   always_comb begin
     for (int c = 0; c < LANES; c++) begin
-      held_less_freed[c] = lines_held[c] - HELD_W'(freed_q[c]);
+      held_less_freed[c] = lines_held[c] - HELD_W'(freed_q[c] && lines_held[c] != '0);
       held_after_grant[c] = held_less_freed[c] + HELD_W'(run_q[c]);
     end
   end
@@ -241,15 +241,11 @@ module tru_req_arb
 
   always_ff @(posedge clk) begin
     if (!rst && reset_key == RESET_KEY) begin
-      // An inactive column has no request, so a release there comes from a stray return that the return
-      // check has flagged as TAG. Its lane still releases that line, and the count below 0 is left until reset.
+      // A release with nothing held comes from a stray return, which the return check flags as TAG. The
+      // lane still releases that line, and the count stays at 0.
       for (int c = 0; c < LANES; c++) begin
-        if (active[c]) begin
-          assert (lines_held[c] <= HELD_W'(LINES))
-            else $error("tru_req_arb: column %0d holds %0d lines", c, lines_held[c]);
-          assert (!(freed_q[c] && lines_held[c] == '0))
-            else $error("tru_req_arb: column %0d released a line it did not request", c);
-        end
+        assert (lines_held[c] <= HELD_W'(LINES))
+          else $error("tru_req_arb: column %0d holds %0d lines", c, lines_held[c]);
       end
     end
   end

@@ -63,6 +63,7 @@ module tru_rsp_check
   // lines sent and released
   logic [LANES-1:0][COUNT_W_LINES-1:0] lines_sent;
   logic [LANES-1:0][COUNT_W_LINES-1:0] lines_released;
+  logic [LANES-1:0][COUNT_W_LINES-1:0] outstanding;
 
   always_ff @(posedge clk) begin
     if (rst || start_qq) begin
@@ -73,7 +74,8 @@ module tru_rsp_check
         if (sent_valid && sent_col == 3'(c)) begin
           lines_sent[c] <= lines_sent[c] + COUNT_W_LINES'(sent_lines) + 1'b1;
         end
-        if (mrsp_credit[c]) begin
+        // A stray return with nothing outstanding is flagged as TAG and not counted, so idle can still come.
+        if (mrsp_credit[c] && outstanding[c] != '0) begin
           lines_released[c] <= lines_released[c] + 1'b1;
         end
       end
@@ -81,7 +83,6 @@ module tru_rsp_check
   end
 
   // range check
-  logic [LANES-1:0][COUNT_W_LINES-1:0] outstanding;
   logic [LANES-1:0][TAG_W-1:0]         offset;
   logic [LANES-1:0]                    outside;
 
