@@ -10,6 +10,7 @@ include tools/tools.mk
 -include flow/lane.mk
 -include flow/top.mk
 -include flow/flat.mk
+-include flow/handoff.mk
 -include model/model.mk
 -include flow/targets.mk
 
@@ -21,6 +22,7 @@ help:
 	@echo "bench: make bench | xcheck;  models: make model"
 	@echo "equiv: make equiv | equiv-lane | equiv-top | equiv-bad-input"
 	@echo "flat:  make flat-timing | flat-timing-bad-input"
+	@echo "hand-off: make handoff | handoff-bad-input"
 	@echo "targets: make check-targets | check-targets-bad-input | check-floorplan"
 	@echo "ci:    make ci (every check of a landing)"
 	@echo "sign-off: make signoff (both levels to GDS, the sign-off command on each, our own checks)"

@@ -113,51 +113,178 @@ power model.
 Hand-off views
 ==============
 
-The chip team receives these views of the block. They are build products,
-written under ``build/`` and never committed.
+``make handoff`` writes the views of the block into ``build/handoff/``, from
+the final layouts that the flow leaves in ``build/top/`` and ``build/lane/``.
+It rebuilds neither level. The views are build products and never committed.
+A generated ``MANIFEST`` in the same folder lists every file with its size and
+SHA-256.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 36 52
+   :widths: 14 34 52
 
    * - View
      - Files
      - Contents
    * - GDS
      - ``tru.gds``
-     - Full layout, with the lanes and macros merged in
+     - The top's final layout with the eight lanes merged in. The register
+       files have no layout in the kit, so their cells are empty.
    * - LEF
      - ``tru.lef``
-     - Abstract: outline, pins and blockages
-   * - Liberty
-     - ``tru_ss.lib``, ``tru_tt.lib``, ``tru_ff.lib``
-     - Timing views at the slow, typical and fast corners
+     - Block abstract: outline, signal pins, VDD and VSS on M9, and
+       obstructions on M1 to M9 over the whole outline
    * - Netlist
-     - ``tru.v``
-     - The top and ``tru_lane``, with the macros as cells
+     - ``tru.v``, ``tru_lane.v``, ``tru_flat.v``
+     - The top with the lanes as ``tru_lane`` cells, the lane with the
+       register files as cells, and the whole block flattened to standard
+       cells and register files. None holds fill or tap cells.
    * - SPEF
-     - One file per corner for the top and for the lane
-     - The eight lane copies are identical, so one lane file serves each of
-       them
+     - ``spef/tru_SS.spef``, ``_TT``, ``_FF``, and
+       ``spef/tru_lane_SS.spef``, ``_TT``, ``_FF``
+     - Parasitics of the top and of the lane at each corner
+   * - Liberty
+     - ``tru_SS.lib``, ``tru_TT.lib``, ``tru_FF.lib``
+     - Timing models of the functional mode, with the clock insertion
+   * - Clock insertion
+     - ``insertion_SS.txt``, ``_TT``, ``_FF``
+     - Mean, minimum and maximum arrival of ``clk`` over every flop and
+       register-file clock pin of the block
    * - SDC
      - ``tru_func.sdc``, ``tru_shift.sdc``
-     - Constraints for the functional and scan shift modes, from
-       ``constraints/``
+     - Constraints of the functional and scan shift modes, which read no
+       other file
+   * - Partition budgets
+     - ``tru_lane_budgets.sdc``
+     - The lane's port budgets in the functional mode (specification,
+       section Lane port budgets)
+   * - H-tree
+     - ``htree/htree.tcl``, ``htree/taps.rpt``
+     - The H-tree script and its tap report at SS and FF on the final top
+   * - Checks
+     - ``abstract_check.txt``, ``budget_check.txt``
+     - The abstract against the layout, and the lane budgets against the
+       specification's table
 
-The lane's views are made by ``make lane-views``, which writes the lane's
-abstract (``tru_lane.lef``) and its Liberty views at the three corners
-(``tru_lane_ss.lib``, ``tru_lane_tt.lib``, ``tru_lane_ff.lib``) into
-``build/lane/views/``. The top reads them from there.
+Timing models
+-------------
 
-The register-file macros have a typical timing model only. Sign-off derates
-it, but timing in the views that rests on it is an estimate. The README states
-whether the views come from a signed-off run.
+Each model is written in a session of its own with one corner loaded, on the
+whole block: the top's netlist with each lane's own netlist and both levels'
+parasitics. With several corners loaded, the fast model would take the slow
+clock-to-output times and hide hold misses at the accelerator's top. The
+session reads ``tru_func.sdc`` without its ``set_driving_cell`` lines, because
+a driver on the clock port would be counted into every arc of the model.
+
+The models carry the clock insertion of ``clk`` and ``pclk`` as clock tree
+path arcs, and the insertion reports give the same measurement over the
+registers, for example::
+
+   clock insertion SS: mean 400.9 ps, min 389.6 ps, max 423.1 ps over 79387 clock pins (flops and register files)
+
+The accelerator's tree should balance against the mean. The models leave out
+the exceptions given with ``-to`` or ``-through``, which are the bounds on
+the crossings between ``clk`` and ``pclk``, so arcs through those crossings
+can read tighter than the block's own timing. The register files have a
+typical view only, so every figure that passes through them is an estimate.
+
+Constraints
+-----------
+
+The committed constraints count each port budget from the mean clock arrival
+at the registers, which the sign-off command's SDC procedures work out in the
+session. The hand-off copies name the reference register instead, so that
+they stand alone. It is the register nearest the mean at SS, TT and FF
+together, found on the whole block, so one file serves every corner, and the
+header gives the mean arrival at each corner. The copies also take the
+register-file derates from the lane's constraints, because they are read on
+the whole block. Where the block is timed from its Liberty model, the
+reference register lies inside the model, and a budget counts from the mean
+arrival that the header gives for the corner. For example, on the current
+layout the header of ``tru_func.sdc`` gives 397.2 ps at SS, so the row-ID
+inputs may then arrive up to 250 + 397.2 = 647.2 ps after the edge at the
+``clk`` pin.
+
+Parasitics
+----------
+
+Each level is extracted afresh from its final database with the kit's rules
+and via resistances. ASAP7 has one set of extraction rules, so the SS, TT and
+FF files of a level are one extraction, linked under three names, as in the
+sign-off runs. The eight lanes are identical, so the lane's file serves each
+of them: read it once per lane with ``read_spef -path u_laneN``.
+
+Abstract
+--------
+
+The abstract keeps only the M9 shapes of the supply pins. The grid also ends
+its lower rails and straps in short pin shapes at the die edge, which the
+accelerator must not use. Every metal layer is blocked over the outline, M9
+included, so the accelerator reaches the block only through its pins. The
+kit's technology LEF gives no antenna rules, so the abstract carries no
+antenna data.
+
+The abstract check (``scripts/check_abstract.py``) holds the abstract to the
+final DEF, the netlist and the specification, section Pin sides:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Rule
+     - Holds when
+   * - outline
+     - ``SIZE`` is the final DEF's die, with origin 0 0 and class ``BLOCK``
+   * - ports
+     - Every port of ``tru.v`` is a pin of its direction, and no other
+       signal pin exists
+   * - shapes
+     - Every pin shape is the final DEF's
+   * - inside
+     - Every pin shape lies inside the outline
+   * - sides
+     - Every pin meets the edge and layer of its row in the pin side table,
+       and each edge has the table's count
+   * - places
+     - Return pins lie under their own lane, request pins and ``clk`` between
+       lanes 3 and 4, row-ID and tuple pins in the north half of their edges
+   * - obstructions
+     - M1 to M8 are blocked over the whole outline
+   * - supplies
+     - VDD and VSS have shapes on M9 only
+   * - bumps
+     - Every bump site lies on an M9 shape of its own net
+   * - antenna
+     - The abstract has antenna data wherever the kit gives antenna rules
+
+The bump sites come from a list file, given as ``HANDOFF_BUMPS`` with one site
+a line (net, then x and y in um from the block's origin, such as
+``VDD 25.0 25.0``), or else from the pitch, offset and first VSS site that the
+section Power above states. ``HANDOFF_BUMP_ORIGIN`` can give that site where
+the section states none. A check that cannot find its sites fails.
+``make handoff-bad-input`` shows every rule failing on a doctored abstract,
+and the budget check on a doctored table and a doctored SDC.
+
+``make handoff`` writes every view first and fails afterwards if a check
+failed. On the current layout two rules fail. The M9 straps reach 9 nm past
+the north and south edges of the die. The bump check cannot run, because the
+section Power states no origin for the sites, and with any origin the M9
+straps, 43.2 um apart with VSS 3.2 um west of VDD, miss most sites of a
+50 um lattice. Both wait for the top's grid to be redesigned.
+
+Lane views
+----------
+
+``make lane-views`` writes the lane's routed abstract and its timing views at
+the three corners (``tru_lane_SS.lib``, ``tru_lane_TT.lib``,
+``tru_lane_FF.lib``) into ``build/lane/views/``, with the lane's insertion
+report at each corner. The top reads the timing views from there, and places
+the lane from the abstract of the floorplanned lane in
+``build/lane/abstract/``. The README states whether the views come from a
+signed-off run.
 
 Open points
 ===========
 
-* The flow has no hand-off target for the block yet. The top's flow runs to
-  detailed routing (``make top-route``), and the stage that writes the
-  block's GDS, LEF, Liberty, netlist and SPEF, with the directory it writes
-  them to, is still to be added. The file names above are the ones that
-  stage should use.
+* The bump sites need an origin in the section Power, or a list, before the
+  hand-off's bump check can run, and the top's M9 grid must meet them.

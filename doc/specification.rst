@@ -590,7 +590,8 @@ section Clocking.
      - 0 in, -40 out
      - 40% of the period
 
-In ``shift`` every lane port has 4,000 ps.
+In ``shift`` every lane port has a maximum of 4,000 ps, and the minimum delays
+stay those of the table, since hold does not scale with the period.
 
 Clocking
 ========
