@@ -61,6 +61,13 @@ if {$::env(ECO_LAST)} {
 # Timing repair, hold with scan_en free as on the global routes
 read_checked_sdc constraints/tru_func.sdc
 set_propagated_clock [all_clocks]
+# Sign-off extracts the routed top again and finds long wires slower than
+# our extraction does, so near-critical ends at SS read up to 15 ps less
+# slack there. Setup repair aims for that margin, and hold repair must keep
+# it too, because it also pads ends that already meet hold. Without a setup
+# margin of its own it put three buffers (83 ps at SS) on u_reset.rst_req to
+# u_req_arb.lines_left[51], which then missed by 2.4 ps in sign-off.
+set setup_margin 15
 # Setup repair stops short of a near miss when the area it would take counts
 # for more, and the port paths into the lanes sat at -0.5 ps; a higher price
 # on the period lets it finish them.
@@ -69,10 +76,10 @@ set_propagated_clock [all_clocks]
 # the 320 ps limit. It is repaired with scan_en free.
 unset_case_analysis [get_ports scan_en]
 repair_design
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 3 -setup_margin $setup_margin
 set_case_analysis 0 [get_ports scan_en]
 set_opt_config -area_per_period 20
-repair_timing -setup -setup_margin 8
+repair_timing -setup -setup_margin $setup_margin
 hold_crossings_high
 join_south_strip
 detailed_placement

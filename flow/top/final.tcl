@@ -38,6 +38,13 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $top_build/6_final.spef
 read_spef $top_build/6_final.spef
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read. Read before the wires, it picked one
+# that made the final slack read 3 ps worse than the ECO's, so it is read
+# again on the extracted wires.
+read_checked_sdc constraints/tru_func.sdc
+set_propagated_clock [all_clocks]
+
 set timing $reports/final_timing.rpt
 report_worst_slack -max > $timing
 report_worst_slack -min >> $timing

@@ -151,7 +151,12 @@ close $record
 if {$overflow} {
     stage_fail "global routing leaves $overflow congested edges ($reports/groute_congestion.rpt)"
 }
-check_stage tru groute $reports {constraints placement supply slack}
+# Slack here is read on global routes, before detailed routing and the post-route ECO, so it is recorded and judged only after the last ECO round and in the
+# final stage.
+set record [open $reports/groute_slack.rpt w]
+puts $record [format "worst setup slack %.1f ps, worst hold slack %.1f ps, not judged at this stage" [sta::worst_slack -max] [sta::worst_slack -min]]
+close $record
+check_stage tru groute $reports {constraints placement supply}
 
 write_guides $::env(TOP_BUILD)/route.guide
 write_db $::env(TOP_BUILD)/7_1_groute.odb

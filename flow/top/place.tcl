@@ -384,7 +384,12 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hol
 report_checks -path_delay max -from [get_ports mreq_ready] -group_path_count 3 -fields {fanout cap slew} -digits 1 > $reports/place_request_ready.rpt
 report_checks -path_delay max -from [get_cells u_req_skid.free_entries*] -group_path_count 3 -fields {fanout cap slew} -digits 1 > $reports/place_request_space.rpt
 
-check_stage tru place $reports {constraints placement supply slack}
+# Slack here is read on placement estimates, before the clock tree and any repair on wires, so it is recorded and judged only after the last ECO round and in the
+# final stage.
+set record [open $reports/place_slack.rpt w]
+puts $record [format "worst setup slack %.1f ps, worst hold slack %.1f ps, not judged at this stage" [sta::worst_slack -max] [sta::worst_slack -min]]
+close $record
+check_stage tru place $reports {constraints placement supply}
 
 write_db $::env(TOP_BUILD)/5_place.odb
 write_def $::env(TOP_BUILD)/5_place.def

@@ -7,8 +7,6 @@ set lane_views [lane_libs $corner]
 read_asap7_libs $corner $lane_views
 read_db $::env(TAP_DB)
 set ::clock_tree_built 1
-read_sdc constraints/tru_func.sdc
-set_propagated_clock [all_clocks]
 set_wire_values
 if {[info exists ::env(TAP_SPEF)] && [file exists $::env(TAP_SPEF)]} {
     read_spef $::env(TAP_SPEF)
@@ -17,6 +15,11 @@ if {[info exists ::env(TAP_SPEF)] && [file exists $::env(TAP_SPEF)]} {
     estimate_parasitics -placement
     set wires "placement estimate"
 }
+
+# The SDC picks its reference register for the port budgets from the clock
+# arrivals, so it is read once the wires are in.
+read_sdc constraints/tru_func.sdc
+set_propagated_clock [all_clocks]
 
 # The lane's own insertion is the mean that the lane writes beside its views.
 set lane_latency [lane_insertion $corner]
