@@ -236,3 +236,23 @@ signal wires.
      - 0
      - 8,277
      - `Sign-off excerpts <signoff_excerpts.txt>`_
+   * - stray return on an active column's next tag, 06:55 UTC
+     - top (RTL)
+     - testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Stray return on an active column <2026-12-23_stray_return_active.rst>`_
+   * - top ECO with a 15 ps setup margin, sign-off ``--only slack``
+     - top
+     - sign-off slack
+     - +0.5 (sign-off), +0.1 (flow)
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0
+     - n/a
+     - `Flow and sign-off timing of the top <2026-12-23_top_correlation.rst>`_
