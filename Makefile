@@ -11,6 +11,7 @@ include tools/tools.mk
 -include flow/top.mk
 -include flow/flat.mk
 -include flow/handoff.mk
+-include flow/handoff_checks.mk
 -include model/model.mk
 -include flow/targets.mk
 
@@ -23,6 +24,7 @@ help:
 	@echo "equiv: make equiv | equiv-lane | equiv-top | equiv-bad-input"
 	@echo "flat:  make flat-timing | flat-timing-bad-input"
 	@echo "hand-off: make handoff | handoff-bad-input"
+	@echo "views: make check-models | check-models-bad-input | check-four-copies | check-four-copies-bad-input"
 	@echo "targets: make check-targets | check-targets-bad-input | check-floorplan"
 	@echo "ci:    make ci (every check of a landing)"
 	@echo "sign-off: make signoff (both levels to GDS, the sign-off command on each, our own checks)"

@@ -18,6 +18,15 @@ derived in the specification, section Floorplan. The block routes signals up
 to M7 and uses M8 and M9 for its power grid, so the abstract blocks every
 layer over its outline.
 
+Each copy must be placed in R0, with its origin on a 0.192 um grid (the
+common step of the M4 to M7 tracks), so that every pin lies on a routing
+track. A mirrored copy can't keep its pins on the tracks: the vertical pins
+use both M5 (48 nm pitch) and M7 (64 nm pitch), and the mirror axes that map
+those two track grids onto themselves differ by 16 nm. ``make
+check-four-copies`` places four copies in R0 from the abstract and the timing
+models and finds all 5,223 pins of each on track and every copy linked, and
+shows a mirrored copy failing with 4,374 pins off track.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 30 58
@@ -187,6 +196,26 @@ the exceptions given with ``-to`` or ``-through``, which are the bounds on
 the crossings between ``clk`` and ``pclk``, so arcs through those crossings
 can read tighter than the block's own timing. The register files have a
 typical view only, so every figure that passes through them is an estimate.
+
+``make check-models`` compares the models at SS and FF with flat timing of
+the routed block, per port group, within 2 ps or 2%. In the last run all 56
+figures agreed within 1 ps. The models leave these out, and the accelerator's
+timing must allow for them:
+
+* The clock-to-output arcs carry no derate, so the accelerator's 5% OCV cell
+  derate must be applied to the ``tru`` cell (``tup_valid`` reads 634.2 ps
+  without it, 665.9 ps with it, against 666.1 ps flat). The setup and hold
+  arcs already hold the derate.
+* The arcs include the block's own insertion from ``clk``, so the clocks must
+  be propagated. With ideal clocks the timer takes the insertion off.
+* No clock uncertainty is in the arcs.
+* An output pin's capacitance includes the wire inside the block (for
+  example 40.6 fF on ``tup_data[313]``).
+* ``rst_n`` and ``presetn`` get a clocked setup arc (-317.5 ps and -106.6 ps
+  at SS) that the block's own constraints do not ask for, since both are
+  synchronized inside.
+* The models are of the functional mode only. ``scan_en`` has no arcs, and
+  ``paddr[1:0]`` have none because the register decode ignores them.
 
 Constraints
 -----------
