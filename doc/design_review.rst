@@ -46,7 +46,9 @@ open.
        rows a cycle while the lane holds the head and min(M, 7) after.
      - ``test=review_r2``, one column's returns held for 300 cycles. It
        catches up at 3.00 rows a cycle and closes a lag of about 500 rows in
-       372 cycles. Slot pipeline model.
+       372 cycles. With every second row requested, which takes rows of the
+       next line in every other cycle, each column also catches up at 3.0
+       rows a cycle. Slot pipeline model.
    * - R3
      - high
      - Row-ID writes had first priority on the slice write port, and the top

@@ -266,6 +266,13 @@ M = 3, the cursor takes 3.0 rows a cycle on dense runs of 64-bit and of
 needs a line of its own and the rate is 1.61 rows a cycle, held by the line
 supply.
 
+With every second row of a 64-bit column requested, a line holds four rows,
+and every other cycle takes rows of the next line in words below the first
+row's word. The cursor again takes 3.0 rows a cycle, as long as the memory side
+returns 0.75 lines a cycle in stream order. With 128 lines in flight a column
+gets at most 128 lines per round trip, so this needs a round trip well under
+170 cycles. At 300 cycles the rate falls to about 1.6 rows a cycle.
+
 Lane rate with short runs
 -------------------------
 

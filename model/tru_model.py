@@ -293,6 +293,8 @@ class Stream:
         self.fault = None
         self.error = 0
         self.extra = 0
+        self.latency = None
+        self.in_order = 0
 
 
 def batch_error(batch, last_row):
@@ -483,7 +485,47 @@ def case_review_r1(rng):
                                       run_rows=(24 * gap, 24 * gap)), code, first) for _ in range(LANES)]
         streams.append(Stream(columns, 0xFF, make_batches(rng, rows, full=True),
                               "eight %d-bit columns of short literal runs, rows %d apart" % (width_bits(code), gap)))
+
+    # Rows two or three lines apart at 8, 16 and 32 bits, in literal runs of six lines. The decoder's run
+    # header leaves time for the run's lines and rows to settle, so the cursor sees a head row in the last
+    # word of its line together with a row two or three lines on, in a lower word and in the sixteenth of
+    # its line that matches the number of the line after the head's. A lane that takes that row as a row of
+    # the next line returns a value from the wrong line. From a generator of its own.
+    apart_rng = random.Random("review_r1-apart")
+    for code in (0, 1, 2):
+        first = 0x20_4000_0000 + code * 0x100_0000
+        pages, rows = lines_apart_pages(apart_rng, first, code, 120)
+        columns = [Column(pages, code, first) for _ in range(LANES)]
+        streams.append(Stream(columns, 0xFF, make_batches(apart_rng, rows),
+                              "eight %d-bit literal columns, rows two or three lines apart in runs of six lines"
+                              % width_bits(code)))
     return streams
+
+
+def lines_apart_pages(rng, first, width_code, runs):
+    """Pages of literal runs of six lines. Each run holds up to two early rows, a row in the last word of line
+    0, 1 or 2, and a row two or three lines on, in the sixteenth of its line numbered one more than the
+    first of the pair."""
+    width = width_bits(width_code)
+    per_line = LINE_BITS // width
+    run_rows = 6 * per_line
+    pages = []
+    rows = []
+    base = first
+    for index in range(runs):
+        if index % 20 == 0:
+            pages.append(Page([]))
+        pages[-1].runs.append(Run.literal([random_value(rng, width) for _ in range(run_rows)]))
+        head_line = rng.randrange(3)
+        for _ in range(rng.randrange(3) if head_line else 0):
+            rows.append(base + rng.randrange(head_line * per_line))
+        rows.sort()
+        rows.append(base + head_line * per_line + 7 * per_line // 8 + rng.randrange(per_line // 8))
+        part = head_line + 1
+        rows.append(base + (head_line + rng.choice([2, 3])) * per_line + part * per_line // 16
+                    + rng.randrange(per_line // 16))
+        base += run_rows
+    return pages, rows
 
 
 def case_catch_up(rng, count, note):
@@ -494,7 +536,24 @@ def case_catch_up(rng, count, note):
 
 
 def case_review_r2(rng):
-    return case_catch_up(rng, 4096, "eight 64-bit literal columns, every row, for the catch-up cases")
+    streams = case_catch_up(rng, 4096, "eight 64-bit literal columns, every row, for the catch-up cases")
+
+    # Every second row puts four rows in each line, so the cursor reaches three rows a cycle only by taking
+    # rows of the next line that lie in words below the first row's word. With 128 lines in flight a column
+    # gets at most 128 lines per round trip, so this stream's memory answers in 40 cycles and in stream order
+    # to supply the 0.75 lines a cycle that the cursor needs. Each column is one page, so that no page header
+    # falls into the measurement. A separate generator leaves stream 0 as it was.
+    second_rng = random.Random("review_r2-second")
+    first = 0x31_0000_0000 + second_rng.getrandbits(16)
+    rows = pick_rows(second_rng, first, 4096, {2: 1})
+    covered = rows[-1] - first + 1
+    columns = [Column(literal_pages(second_rng, 3, covered), 3, first) for _ in range(LANES)]
+    second = Stream(columns, 0xFF, make_batches(second_rng, rows, full=True),
+                    "eight 64-bit literal columns of one page, every second row, 40-cycle memory, for the catch-up cases")
+    second.latency = 40
+    second.in_order = 1
+    streams.append(second)
+    return streams
 
 
 def case_review_r4(rng):
@@ -814,7 +873,8 @@ def write_case(name, directory, seed):
         words[5] = stream.fault
         words[6] = stream.error
         words[7] = stream.extra
-        words[8] = latency
+        words[8] = latency if stream.latency is None else stream.latency
+        words[9] = stream.in_order
         for number, column in enumerate(stream.columns):
             at = COLUMN_OFFSET + COLUMN_WORDS * number
             span = max(column.length(), len(column.lines), 1)
@@ -842,7 +902,8 @@ def write_case(name, directory, seed):
     with open(path + ".cfg", "w") as out:
         out.write(banner)
         out.write("// %d streams of %d words: mask, first batch, batches, first tuple, tuples, fault tuple,\n"
-                  "// ERROR register, injected tag column, memory latency; then per column at %d + %d c:\n"
+                  "// ERROR register, injected tag column, memory latency, returns in order; then per column at\n"
+                  "// %d + %d c:\n"
                   "// COL_BASE, COL_LENGTH, COL_FIRST_LO, COL_FIRST_HI, COL_WIDTH, image line of stream line 0\n"
                   % (len(streams), STREAM_WORDS, COLUMN_OFFSET, COLUMN_WORDS))
         for index, (stream, words) in enumerate(config):

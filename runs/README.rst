@@ -256,3 +256,13 @@ signal wires.
      - 0
      - n/a
      - `Flow and sign-off timing of the top <2026-12-23_top_correlation.rst>`_
+   * - top mutant draws after the request-arbiter fix
+     - top (RTL)
+     - testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Top mutant survivors after the request-arbiter fix <2026-12-23_mutants_top.rst>`_
