@@ -62,8 +62,59 @@ Clocks
 The scan engine, the join unit and this block have their trees balanced to a
 common insertion delay, so the block's insertion from its ``clk`` pin is
 capped (specification, section Targets). The block's Liberty views give that
-insertion for the accelerator's tree to balance against. ``pclk`` has no phase relation to ``clk``, and every crossing
-between them is synchronized inside the block.
+insertion for the accelerator's tree to balance against. ``pclk`` has no
+phase relation to ``clk``, and every crossing between them is synchronized
+inside the block.
+
+The insertion from the ``clk`` pin to the flops and register-file clock pins,
+measured on the routed block with extracted wires and no driving cell at the
+pin (``make handoff``, files ``insertion_*.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Mean
+     - Least
+     - Most
+   * - SS
+     - 400.9 ps
+     - 389.6 ps
+     - 423.1 ps
+   * - TT
+     - 314.6 ps
+     - 303.8 ps
+     - 332.4 ps
+   * - FF
+     - 267.7 ps
+     - 257.2 ps
+     - 283.5 ps
+
+The accelerator's tree should deliver its edge at the ``clk`` pin that much
+earlier than at the scan engine's and join unit's registers, using the mean.
+The limit is 640 ps at SS (specification, section Targets).
+
+APB
+===
+
+The configuration port is 32-bit APB on ``pclk`` at up to 100 MHz, with no
+phase relation to ``clk``. Its inputs and outputs are budgeted at 4 ns of the
+10 ns period on the north edge. The register file is an APB3 slave with no
+wait states outside APB reset, and after an APB reset ``pready`` stays 0 until
+the first copy of the core's status has arrived. ``pslverr`` marks an access
+that changed nothing (interface specification, section APB).
+``paddr[1:0]`` are ignored, because the registers are 32-bit words.
+
+Routing over the block
+======================
+
+The abstract blocks M1 to M9 over the whole outline. The accelerator may not
+route over the block, and it reaches the block's signal pins from outside the
+outline on the pin's own layer. Only the bump pads on M9 (section Power) join
+the block from above. No keep-out is needed around the outline beyond the
+usual spacing to its pins, because every pin sits on a routing track when the
+block is placed in R0 on the 0.192 um grid.
 
 In scan shift, ``scan_en`` is 1 and both clocks run at the scan rate. The 36
 chains are listed in the interface specification, section Scan.
