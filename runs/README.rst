@@ -266,3 +266,13 @@ signal wires.
      - n/a
      - n/a
      - `Top mutant survivors after the request-arbiter fix <2026-12-23_mutants_top.rst>`_
+   * - proofs of the command handshake survivors
+     - top (RTL)
+     - proof
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Proofs for the top's open mutant survivors <2026-12-23_mutant_proofs.rst>`_

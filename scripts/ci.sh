@@ -35,7 +35,9 @@ signoff_step() {
   step lane-function signoff_step build/ci/lane-function signoff/tru_lane.toml -j "${CI_JOBS:-6}" --only lock,design,coverage
   step xcheck bash tools/xcheck.sh
   step recount-proof bash scripts/prove_decoder_recount.sh
-  step recount-proof-bad-input bash scripts/prove_decoder_recount_fails.sh ) &
+  step recount-proof-bad-input bash scripts/prove_decoder_recount_fails.sh
+  step handshake-proof bash scripts/prove_command_handshake.sh
+  step handshake-proof-bad-input bash scripts/prove_command_handshake_fails.sh ) &
 function_jobs=$!
 
 # layout of the lane at full size, as far as the flow goes
