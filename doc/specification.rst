@@ -262,7 +262,7 @@ cycles. At M = 8 it would gain six and need about 67.
 
 Catch-up also needs one line a cycle from the page buffer. Measured at
 M = 3, the cursor takes 3.0 rows a cycle on dense runs of 64-bit and of
-16-bit values. With every fifth row of a 64-bit column requested, each row
+16-bit values, whichever slot the run's first row takes. With every fifth row of a 64-bit column requested, each row
 needs a line of its own and the rate is 1.61 rows a cycle, held by the line
 supply.
 
@@ -279,10 +279,14 @@ Lane rate with short runs
 Headers cost decoder cycles, so a column made of short runs lowers its lane's
 rate. With the header already queued, a run header costs 8 cycles from the
 decision to move to the next run until its first rows are resolved. A page
-header and the first run header after it cost 15 cycles.
+header and the first run header after it cost 16 cycles. The rows are then
+resolved M a cycle, wherever the run's first row falls in the prefetch buffer,
+as long as its lines are queued and the rows fit the cursor's window (any rows
+of a repeat run, every row of a literal run). A run of n such rows therefore
+takes exactly 8 + ceil(n / M) cycles, and 16 + ceil(n / M) when it opens a page.
 
-For example, with every row requested at M = 3, a run of n rows takes about
-8 + n / 3 cycles, so runs must average about 12 rows for the lane to keep up
+For example, with every row requested at M = 3, a run of 11 rows takes 12
+cycles, so runs must average about 12 rows for the lane to keep up
 with one tuple a cycle. A column of repeat runs of 6 rows each gives about 0.6 rows a cycle, and the
 block's output falls to that rate once the window is full.
 

@@ -37,7 +37,7 @@ COLUMN_OFFSET = 16
 
 CASE_NAMES = [
     "workload", "review_r1", "review_r2", "review_r4", "review_r5",
-    "review_r6", "handshakes", "resets", "reset_sweep", "errors", "registers",
+    "review_r6", "handshakes", "resets", "reset_sweep", "errors", "registers", "lane_timing",
 ]
 
 
@@ -295,6 +295,8 @@ class Stream:
         self.extra = 0
         self.latency = None
         self.in_order = 0
+        self.run_rows = 0
+        self.page_runs = 0
 
 
 def batch_error(batch, last_row):
@@ -815,6 +817,67 @@ def case_registers(rng):
     return streams
 
 
+def single_column(rng, runs, code, first_row, rows, run_rows, note, pages=2):
+    """Column 0 alone is active, so the tuple port shows that lane's own timing. The runs are split
+    evenly into pages."""
+    per_page = len(runs) // pages
+    column = Column([Page(runs[i:i + per_page]) for i in range(0, len(runs), per_page)], code, first_row)
+    others = [Column(lines=[rng.getrandbits(LINE_BITS) for _ in range(4)], width_code=rng.randint(0, 3),
+                     first_row=rng.getrandbits(ROW_BITS)) for _ in range(LANES - 1)]
+    stream = Stream([column] + others, 0x01, make_batches(rng, rows, full=True), note)
+    stream.run_rows = run_rows
+    stream.page_runs = per_page
+    return stream
+
+
+def case_lane_timing(rng):
+    streams = []
+
+    # Column c starts its literal page c rows before the first requested row, so the eight columns put
+    # the line starts of a dense 64-bit run on all eight slot phases.
+    first = 0x38_0000_0000 + rng.getrandbits(16)
+    rows = pick_rows(rng, first, 4096, {1: 1})
+    columns = []
+    for column in range(LANES):
+        start = first - column
+        pages = literal_pages(rng, 3, rows[-1] - start + 1, page_rows=rng.randint(2000, 6000))
+        columns.append(Column(pages, 3, start))
+    streams.append(Stream(columns, 0xFF, make_batches(rng, rows, full=True),
+                          "eight 64-bit literal columns, column c with its run starting c rows early"))
+
+    # Runs of 9 to 13 requested rows, 48 runs in two pages. Run lengths that are odd put the first
+    # row of the runs on every slot phase.
+    for length in (9, 10, 11, 12, 13):
+        first = 0x38_1000_0000 + length * 0x100_0000 + rng.getrandbits(16)
+        runs = [Run.repeat(length, random_value(rng, 64)) for _ in range(48)]
+        rows = list(range(first, first + length * 48))
+        streams.append(single_column(rng, runs, 3, first, rows, length,
+                                     "column 0 alone, 64-bit repeat runs of %d rows, every row" % length))
+
+    first = 0x38_2000_0000 + rng.getrandbits(16)
+    runs = [Run.repeat(80, random_value(rng, 64)) for _ in range(48)]
+    rows = [first + 80 * run + offset for run in range(48) for offset in range(69, 80)]
+    streams.append(single_column(rng, runs, 3, first, rows, 11,
+                                 "column 0 alone, 64-bit repeat runs of 80 rows, rows 69 to 79 of each"))
+
+    for code in (3, 0):
+        width = width_bits(code)
+        first = 0x38_3000_0000 + code * 0x100_0000 + rng.getrandbits(16)
+        runs = [Run.literal([random_value(rng, width) for _ in range(11)]) for _ in range(48)]
+        rows = list(range(first, first + 11 * 48))
+        streams.append(single_column(rng, runs, code, first, rows, 11,
+                                     "column 0 alone, %d-bit literal runs of 11 rows, every row" % width))
+
+    # A column of more than 4096 lines, so that the decoder's line numbers pass bit 12.
+    first = 0x38_4000_0000 + rng.getrandbits(16)
+    keep = [100, 2000, 3900]
+    runs = [Run.literal(sparse_literal(rng, 64, 4032, keep)) for _ in range(9)]
+    rows = [first + page * 4032 + offset for page in range(9) for offset in keep]
+    streams.append(single_column(rng, runs, 3, first, rows, 0,
+                                 "column 0 alone, nine 64-bit literal pages of 4032 rows, 4554 lines", pages=9))
+    return streams
+
+
 CASES = {
     "workload": (case_workload, 300),
     "review_r1": (case_review_r1, 64),
@@ -827,6 +890,7 @@ CASES = {
     "reset_sweep": (case_reset_sweep, 40),
     "errors": (case_errors, 40),
     "registers": (case_registers, 100),
+    "lane_timing": (case_lane_timing, 300),
 }
 
 
@@ -875,6 +939,8 @@ def write_case(name, directory, seed):
         words[7] = stream.extra
         words[8] = latency if stream.latency is None else stream.latency
         words[9] = stream.in_order
+        words[10] = stream.run_rows
+        words[11] = stream.page_runs
         for number, column in enumerate(stream.columns):
             at = COLUMN_OFFSET + COLUMN_WORDS * number
             span = max(column.length(), len(column.lines), 1)
@@ -906,6 +972,8 @@ def write_case(name, directory, seed):
                   "// %d + %d c:\n"
                   "// COL_BASE, COL_LENGTH, COL_FIRST_LO, COL_FIRST_HI, COL_WIDTH, image line of stream line 0\n"
                   % (len(streams), STREAM_WORDS, COLUMN_OFFSET, COLUMN_WORDS))
+        if any(stream.run_rows for stream in streams):
+            out.write("// words 10 and 11 of a run-timing stream: requested rows a run, runs a page\n")
         for index, (stream, words) in enumerate(config):
             out.write("// stream %d: %s\n" % (index, stream.note))
             out.write("@%x\n" % (index * STREAM_WORDS))

@@ -276,3 +276,13 @@ signal wires.
      - n/a
      - n/a
      - `Proofs for the top's open mutant survivors <2026-12-23_mutant_proofs.rst>`_
+   * - lane mutant survivors, three draws, 08:45 UTC
+     - lane (RTL)
+     - testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `The lane's mutant survivors <2026-12-23_mutants_lane.rst>`_

@@ -37,7 +37,10 @@ signoff_step() {
   step recount-proof bash scripts/prove_decoder_recount.sh
   step recount-proof-bad-input bash scripts/prove_decoder_recount_fails.sh
   step handshake-proof bash scripts/prove_command_handshake.sh
-  step handshake-proof-bad-input bash scripts/prove_command_handshake_fails.sh ) &
+  step handshake-proof-bad-input bash scripts/prove_command_handshake_fails.sh
+  step pbuf-read-proof bash scripts/prove_pbuf_read.sh drain
+  step pbuf-read-proof-always bash scripts/prove_pbuf_read.sh always
+  step pbuf-read-proof-bad-input bash scripts/prove_pbuf_read_fails.sh ) &
 function_jobs=$!
 
 # layout of the lane at full size, as far as the flow goes
