@@ -26,6 +26,12 @@ SYNTH_SCRIPT = env THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH) $(SY
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
+# Supply drop at the grid stage, with the open tool that the sign-off run
+# solves with: the layout tool's own solver read the earlier grid at about
+# half the sign-off run's drop (document Tools, section Steps).
+GRID_DROP     ?= openroad
+GRID_DROP_RUN = $(GRID_DROP) -exit -no_init -no_splash -threads $(THREADS)
+
 # GDS merge and pictures, with the open tools
 GDS_MERGE   ?= klayout -zz
 PICTURE     ?= openroad
