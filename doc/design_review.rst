@@ -5,8 +5,10 @@ Bonette-TRU design review
 Before design work began, the plan was reviewed by reviewers who saw only the
 requirements and the plan. They worked concrete cases through it, recomputed
 its budgets and reported only faults they could show. Rows R1 to R9 come from
-that review and rows S1 to S3 from a second review of the plan. Each fix is
-now part of the specification.
+that review and rows S1 to S3 from a second review of the plan. Rows P1 to P7
+come from a review of the specification's section Power by a reviewer who saw
+only the requirements and that section. Each fix is now part of the
+specification.
 
 The last column names the testbench run (``make bench-run TEST=NAME`` runs
 one, ``make bench`` runs them all) or the flow run that covers the case. The results of the
@@ -151,6 +153,87 @@ open.
      - ``mreq_lines`` is the number of lines minus one.
      - Every run, because the testbench's memory model reads lines minus
        one and checks every request
+   * - P1
+     - high
+     - The drop budget closed only on the layout tool's solver. The sign-off
+       run's solver read 32.6 mV (VDD, lane 7) and 39.4 mV (VSS, lane 0)
+       against 12.6 mV, V8, M8 and V7 read over their budget lines, and
+       neither column of layer shares added up to its total.
+     - The lane's abstract declares its full-height supply straps as pin
+       pieces at the top's M6 crossings. The budget's measured column now
+       comes from the sign-off run's solver on that abstract, 2.10 mV (VDD)
+       and 2.00 mV (VSS), and its layer shares add up to within 0.1 mV of
+       the total, since shares under 0.05 mV are left out. The layout
+       tool's column is dropped. The sign-off ir check reads the lanes at
+       1.92 and 1.81 mV.
+     - ``make top-grid-drop GRID_DROP_SHARES=1``, and the sign-off ir check
+       of the routed top
+   * - P2
+     - high
+     - A 12 um pad covers only the four middle straps of its eight-strap M9
+       bundle. A 2-D estimate with only those four fed put M9, V8 and M8 at
+       7.8 mV for an inner site and 10.9 mV for lane 7, over their 7.0 mV.
+     - Each site now has an M9 landing 21.9 x 12 um that joins all eight
+       straps of its bundle, and the solve is still fed only at the V8 vias
+       under the pad. The sign-off solver reads M9, V8 and M8 at 0.64, 0.10
+       and 0.26 mV at lane 7, 1.0 mV together (1.5 mV before the landings).
+     - ``make top-grid-drop GRID_DROP_SHARES=1``, and the sign-off ir check
+   * - P3
+     - medium
+     - The end columns of bump sites serve 55.5 um of die, not 50 um, which
+       puts M9 at 3.9 mV against its 3.5 mV line and M8 at 3.2 mV against
+       3.0 mV.
+     - The M9 and M8 lines are now set from the end case, 3.9 and 3.2 mV,
+       and the lines from V7 down to the lane pins from their own
+       derivations, which leaves 2.1 mV of margin. The sites stay where the
+       integration notes place them. The end lanes, lane 7 on VDD and lane 0
+       on VSS, are the worst lanes in the solve at 2.10 and 2.00 mV.
+     - ``make top-grid-drop GRID_DROP_SHARES=1``
+   * - P4
+     - medium
+     - The 12.6 mV design limit was applied to a solve at 0.7 V. At 0.63 V
+       the same power draws 0.7 / 0.63 times the current, so a grid that
+       read 12.6 mV would drop 14.0 mV, 2.2% of 0.63 V.
+     - None. The case holds the lane at 193.8 mW, but at 0.63 V the cells'
+       switching power falls with the square of the supply. With the macros
+       at their fixed 3 mW (76.2 mA), a lane draws 263.7 mA a rail at 0.63 V
+       against 276.9 mA in the solve, so the solve at 0.7 V is the heavier
+       case and keeps the 12.6 mV limit.
+     - ``make top-grid-drop`` (limit 12.6 mV)
+   * - P5
+     - low
+     - The V5 line used the average current a cut. A full-height crossing
+       away from the banks feeds 5.81 x 2.16 um, 0.098 mA a cut, which is
+       1.15 mV at 11.8 ohm against the 1.0 mV line, and a count of cuts a
+       lane cannot see it.
+     - The V5 line is 1.2 mV. ``make top-grid-vias`` now checks every pin
+       piece, one a crossing, for its two cuts, besides the count a lane.
+     - ``make top-grid-vias``, and ``make top-grid-checks-bad-input`` (lane 5
+       with every other V5 via removed)
+   * - P6
+     - low
+     - Pin pieces 2.16 um long centred on every crossing cannot cover both
+       rails' straps, whose crossings are 1.08 um out of phase. The M5 drop
+       between landings, about 0.2 mV, falls in neither level's run.
+     - The pieces are cut half way between crossings, and the end pieces
+       run on to the ends of the strap (1.06 to 2.22 um). Both rails have
+       129 crossings a strap and 1,419 pieces a lane. The M5 drop between
+       landings keeps its own 0.5 mV line in the top's budget. The lane's
+       run still takes its straps whole as supplies.
+     - ``make top-grid-vias``. The M5 drop between landings is derived, not
+       measured
+   * - P7
+     - low
+     - An M7 strap of 0.608 um meets the stated width rules and has 11% less
+       resistance than 0.544 um. The text put each strap's inner edge on
+       the outer edge of its pin, which contradicts a pair centred on its
+       pins with a 0.072 um gap.
+     - The width stays 0.544 um, because M7 takes 0.24 mV at lane 7 and
+       0.608 um would save about 0.03 mV for two more M7 tracks a pair. The
+       text now says what the grid builds: each pair is centred on its pin
+       pair, and each strap's inner edge lies on the inner edge of its own
+       pin.
+     - The grid stage, which places the pairs from the lane's pin geometry
 
 The review also checked these and found that they close: the lane area at 63%
 utilization with 15% growth, the page buffer in two rows of four macros, the

@@ -153,18 +153,33 @@ Power
 The block's supplies are VDD and VSS, with its top straps on M9. We place the
 bump sites of each rail at a 50 um pitch in both directions over the block,
 with the VDD sites offset from the VSS sites by 25 um along the long side. The
-block's IR drop is to be analysed from those sites, and its share of the drop
-budget (specification, section Power) starts at the bumps. The drop in the
-package and in the accelerator above the bumps comes on top.
+pattern is centred on the die. From the block's lower left corner, the first
+VDD site lies at (16.79 um, 27.145 um) and the first VSS site lies at
+(41.79 um, 27.145 um), which gives 12 columns and 6 rows of sites a rail. The accelerator
+top must place the block so that the package's bumps fall on these sites.
 
-So far the sign-off runs take every M9 pin shape of the top as an ideal supply,
-which is kinder than the bump sites. Even so the top drops 27.9% (VDD) and
-30.0% (VSS) against its 2%, because its M6 and M7 straps are far too thin for
-the eight lanes' 1.55 W, so its grid has to be redesigned before the bump sites
-are worth modelling. Each lane alone drops 0.70% and 0.73% against its 1%, with
-its 27 M5 pin shapes per rail as the supply. The lane's supply pins include 16
-short pieces over its register-file banks, which the top's M6 straps cross at
-least twice each.
+Each site is one bump on a pad 12 um square, about half the 25 um between a
+VDD and a VSS site. The block's M9 has a bundle of eight 2 um straps under
+each column of sites, and under each site an M9 landing 21.9 um wide and
+12 um high joins the whole bundle. The landings are supply pins of the
+block's abstract, so every site lies on an M9 pin of its own rail. The
+block's IR drop is analysed from the pads, and its share of the
+drop budget (specification, section Power) starts at the bumps. The drop in
+the package and in the accelerator above the bumps comes on top.
+
+The sign-off run feeds each rail at the V8 vias under the pads, eight a site
+and 576 a rail, which ``scripts/bump_sources.tcl`` writes into
+``signoff/tru_bumps.toml`` from the grid database. A point of a pad stands
+for the pad only where it lies on a strap of its rail under the pad, so the
+points must be written again whenever the grid changes, and the grid-stage
+analysis fails on a point that lies on no strap.
+
+Each lane alone drops 0.70% and 0.73% against its 1%, with its 27 M5 supply
+straps per rail as the supply. The sign-off run's solver joins a lane's
+supply to the centre of each pin shape of its abstract, so the abstract
+declares each full-height strap as a column of short pin pieces, one at each
+crossing of a top M6 strap of its rail, 1,419 a rail, besides the 16 short
+pins over the register-file banks (specification, section Power).
 
 Each register-file macro is taken at 3 mW, because the macro model has no
 power data, so the block's power figures are estimates until the macro gets a

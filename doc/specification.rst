@@ -650,18 +650,322 @@ area. The plan's review estimated them at 3 to 5% of lane cell area.
 Power
 =====
 
-The lane's grid uses M1 to M5, with its supply pins on M5. The top's grid has
-M1 and M2 rails and M5 straps in its two strips only, and M6 to M9 over the
-whole die, with M6 at a 10.8 um pitch and M8 and M9 for power only. The top
-joins each lane's M5 pins and its strips' straps from M6.
-
-The static IR drop limit per rail is shared, because the drops of the two
-levels add. A lane may drop 1% and the top 2%, measured from the bump
-sites on M9 whose pitch the integration notes give.
+The lane's grid uses M1 to M5, with its supply pins on M5. In each lane, every
+rail has 11 full-height pins 0.12 um wide at a 5.4 um pitch, VSS and VDD
+0.192 um apart in pairs, and 16 short pins over the register-file banks. The
+top feeds those pins almost straight from above. An M7 pair lies over each
+pair of full-height pins, VSS over the VSS pin and VDD over the VDD pin, and
+M6 straps cross the lane every 2.16 um a rail, landing on every pin shape of
+their rail. Above that, M8 and M9 carry power only and cover the whole die.
+M9 has a bundle of straps under each column of bump sites, and M8 alternates
+VSS and VDD at the least spacing, so that current from a bump spreads first
+along M9 and then across on M8, and then drops through M7 and M6 within a few
+microns of where the lane draws it. The strips have their own rails and
+lower straps, joined to M8 by M7 pairs at a 10.8 um pitch.
 
 Each macro is taken at 3 mW, which is an estimate because the macro model has
 no power data. That puts the macros at 48 mW a lane and 384 mW for the block.
 Cell power comes from the activity of the sustained workload run.
+
+Supply current
+--------------
+
+The sign-off run solves the drop at the typical corner's 0.7 V, with each
+lane at its own sign-off run's power and the top's cells at their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Load
+     - Power
+     - Current a rail
+     - Density
+   * - One lane (63.936 x 278.64 um)
+     - 193.8 mW
+     - 276.9 mA
+     - 15.5 uA/um\ :sup:`2`
+   * - Eight lanes
+     - 1,550 mW
+     - 2.215 A
+     -
+   * - Top cells (north and south strips)
+     - about 30 mW
+     - 42.9 mA
+     - about 2.7 uA/um\ :sup:`2`
+   * - Block
+     - 1,580 mW
+     - 2.258 A
+     -
+
+The lanes draw almost all of it. Over a lane, each bump site carries the
+current of a 50 x 50 um cell, 38.9 mA.
+
+Drop budget
+-----------
+
+A lane may drop 1% and the top 2% of its rail, because the drops of the two
+levels add and the requirement holds the total within 3% at the slow corner's
+0.63 V. The top's share starts at the bump sites that the integration notes
+place (section Power), each one fed on its own pad of 12 um. We design to 2%
+of 0.63 V, 12.6 mV. The grid-stage analysis, like the sign-off run, solves at
+0.7 V with the typical corner's power, which is the heavier case. At 0.63 V
+the macros' fixed 3 mW draws 76.2 mA a lane instead of 68.6 mA, but the
+cells' switching power falls with the square of the supply, so a lane draws
+263.7 mA a rail instead of 276.9 mA. The sheet resistances are the sign-off
+run's for the kit: 0.463 ohm a square on M5, 0.38 on M6 and 0.401 on M7 to
+M9, and 11.8 ohm a cut on V5, 8.2 on V6 and V7 and 6.3 on V8.
+
+The table shares the budget out. The derivations are simple upper bounds in
+one dimension. The last column is each layer's share in the grid-stage solve
+(section Checks below) at the worst lane of each rail: lane 7 on VDD, at the
+die's east end beyond the last VDD column of bumps, and lane 0 on VSS at the
+west end for the same reason. The listed shares add up to the total within
+0.1 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 56 18
+
+   * - Part
+     - Budget (mV)
+     - Derivation
+     - Solve, VDD / VSS (mV)
+   * - M9 bundles
+     - 3.9
+     - A bundle has 0.401 / 16 um = 0.0251 ohm/um. The end column of sites
+       serves 55.5 um of die, 25 um to the midline with its neighbour and
+       30.5 um to the die edge, so its bundle draws 8.6e-4 A/um. From a pad
+       edge to the middle between two rows is 19 um, which gives 3.9 mV.
+     - 0.64 / 0.62
+   * - V8
+     - 0.5
+     - A crossing has 306 cuts, 0.021 ohm. Under a pad 38.9 mA goes through
+       eight crossings, which gives 0.1 mV.
+     - 0.10 / 0.12
+   * - M8 straps
+     - 3.2
+     - A strap has 0.2 ohm/um and draws 9.3e-5 A/um for its 6 um of height.
+       Beyond the last column of sites at the ends of the die it runs 18.6
+       um, which gives 3.2 mV (1.6 mV between two columns).
+     - 0.26 / 0.22
+   * - V7
+     - 0.2
+     - A crossing has 175 cuts, 0.047 ohm, and a lane has 506 crossings a
+       rail, which gives 0.03 mV.
+     - 0.10 / 0.10
+   * - M7 pairs
+     - 0.5
+     - A strap has 0.737 ohm/um and carries 25.2 mA, at most 3 um to the next
+       M8 strap of its rail, which gives 0.3 mV.
+     - 0.24 / 0.22
+   * - V6
+     - 0.2
+     - A crossing has 21 cuts, 0.39 ohm, and a lane has 1,419 crossings a
+       rail, which gives 0.08 mV.
+     - 0.24 / 0.24
+   * - M6 straps
+     - 0.3
+     - Current runs along M6 only from the short pins over the banks to the
+       nearest M7 of their rail, 0.5 to 2.5 um.
+     - under 0.05
+   * - V5
+     - 1.2
+     - A full-height crossing away from the banks feeds 5.81 x 2.16 um,
+       0.195 mA through two cuts, which gives 1.15 mV at 11.8 ohm a cut.
+     - 0.42 / 0.42
+   * - Lane pins (M5)
+     - 0.5
+     - A pin has 3.86 ohm/um, and a crossing's 0.195 mA is drawn evenly
+       along the 1.08 um on either side of it, which gives 0.2 mV. Neither
+       solve sees this drop (section Checks).
+     - under 0.05
+   * - Margin
+     - 2.1
+     -
+     -
+   * - Total
+     - 12.6
+     -
+     - 2.10 / 2.00
+
+Straps and vias
+---------------
+
+Each layer that carries the lanes' current has the widest straps that the
+design rules allow there, and the pitches follow from the budget above. Wide
+M8 and M9 straps need 1.0 um of spacing. M7 may be at most 0.64 um wide
+and not an even multiple of its 32 nm minimum, so its straps are 0.544 um. The
+vias from M5 to M6 need an M6 strap of exactly 0.288 um, and each one puts
+two bar cuts on a 0.12 um pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 26 16 30
+
+   * - Layer
+     - Width
+     - Pitch
+     - Metal (both rails)
+     - Vias to the layer below
+   * - M9
+     - 2.0 um
+     - Eight straps at 3.125 um under each site column, 23.9 um a bundle,
+       and a landing 21.9 x 12 um under each site. VDD and VSS bundles
+       alternate every 25 um.
+     - 64%
+     - V8 17 x 18 cuts at 0.114 um on each crossing of its rail
+   * - M8
+     - 2.0 um
+     - VSS and VDD alternate every 3.0 um over the whole die
+     - 67%
+     - V7 7 x 25 cuts at 0.08 um on each M7 crossing
+   * - M7, lanes
+     - 0.544 um
+     - A pair centred on each full-height pin pair, 5.4 um, 0.072 um
+       between VSS and VDD
+     - 20%
+     - V6 7 x 3 cuts at 0.08 um on each M6 crossing
+   * - M7, strips
+     - 0.544 um
+     - A pair every 10.8 um, also in the channels and side margins
+     - 10%
+     - V6 on the strip straps
+   * - M6, lanes
+     - 0.288 um
+     - VSS and VDD alternate every 1.08 um across each lane
+     - 27%
+     - V5, two 0.024 x 0.288 um bars on each pin piece of its rail
+   * - M6, strips
+     - 0.288 um
+     - One pair in the south strip, two in the north strip
+     -
+     - V5 on the strip M5 straps
+   * - M5, strips
+     - 0.12 um
+     - A pair every 10.8 um, and one more pair at each side of the die
+     -
+     - Via stacks to the M2 rails
+   * - M3, south strip
+     - 0.09 um
+     - A strap every 2.7 um, VSS and VDD in turn
+     -
+     - To every rail of its net
+
+The lane's straps are placed from its pin geometry. Each M7 pair is centred
+on its pin pair, and the pins have the same 0.072 um gap as the straps, so
+each strap covers its own pin with their inner edges in line. M7 could be
+0.608 um wide under the rules above, but it takes only 0.24 mV at the worst
+lane, and the wider pair would block two more M7 tracks. M9 ends on the die
+edges, so that no supply pin of the block lies outside its outline. The
+landing under each bump site joins all eight straps of its bundle, so that
+the pad's current does not have to find the outer four through M8.
+
+The grid check ``make top-grid-vias`` counts the V5 cuts on every lane pin
+shape. Each pin piece needs its two cuts, a longer pin two for every 2.16 um,
+and each lane at least 3,270 cuts a rail, which keeps the average V5 drop
+within 1.0 mV and a crossing away from the banks within its 1.2 mV line.
+The present grid gives 3,330 (VDD) and 3,324 (VSS) a lane, and every one of
+the 1,435 pin shapes a lane and rail has its cuts.
+
+The strips carry little current, but it runs in rails 18 nm wide, so they
+need short paths. In the south strip, M3 straps tie each rail to its
+neighbours, because the bottom rail gets no M5 via under the memory return
+pins. In a trial without them, that rail read 35 mV. The north strip has no
+M3 straps, because its rails all meet the M5 pairs, and with M3 straps
+there, or M5 pairs every 5.4 um, global routing was left one track over on
+M2 at a few places in the north strip. The outer M5 pairs serve the cells at
+both ends of each row.
+
+Tracks left for routing
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Layer and region
+     - Tracks to power
+     - What is left for the top's nets
+   * - M7 over the lanes
+     - 25%
+     - 770 vertical tracks a lane. The last routed top used about 19 of
+       them a lane, for the nets that cross the lane band and the south
+       clock feeds.
+   * - M6 over the lanes
+     - 43%
+     - 2,480 horizontal tracks a lane. The last routed top used about 30 of
+       them, almost all in the lanes' northern 25 um, next to their ports.
+   * - M7 in the strips
+     - 12%
+     - The H-tree's drops to the lane clock pins fall clear of the strip
+       pairs in every lane.
+   * - M6 in the north strip
+     - 9%
+     - The H-tree trunk runs between the two pairs, 6 um above the lanes.
+       Signal routing took 62% of this layer in the last routed top, and
+       the grid takes four straps there.
+
+The nets that cross the lane band stay on M6 and M7, as the routing stages
+set them, and the H-tree keeps its layers.
+
+Checks
+------
+
+``make top-grid-drop`` solves the grid database of the grid stage, with the
+sign-off run's resistances and its supply figure, fed at the bump-site
+points of ``signoff/tru_bumps.toml``. Each lane draws its own sign-off run's
+power at its pins, and the top's cells share 30 mW by row length over the
+cells placed so far. It fails when the worst pin of a lane, of the north
+strip or of the south strip drops more than 12.6 mV, or when it can't run,
+and ``GRID_DROP_SHARES=1`` adds each layer's share. ``make top-grid-vias``
+counts the V5 cuts. ``make top-grid-checks-bad-input`` shows both failing on
+doctored grids and on a feed point moved off its strap.
+
+The analysis runs on the solver that the sign-off run uses, which read the
+earlier grid at 196 mV (VDD) and 211 mV (VSS) where the sign-off run read
+195 and 210. That solver joins a hardened block's supply to the centre of
+each of its pin shapes. When each full-height strap of the lane was one pin
+shape 278 um long, a lane's current entered its thin M5 pins at 27 points a
+rail and ran along them to the top's vias, and 11.8 mV of the lanes' drop
+was in the lane pins alone. The lane's cells draw their current all along
+the strap, so that model put the current in the wrong place.
+
+The lane's abstract therefore declares each full-height strap as a column of
+pin pieces, one for each top M6 strap of its rail that crosses it. A piece
+runs half way to the neighbouring crossings, 2.16 um, and the end pieces run
+on to the ends of the strap, so they are 1.06 to 2.22 um long. Both rails
+have 129 crossings a strap, which makes 1,419 pieces a lane and rail, and the
+16 short pins over the banks stay whole. The pitch and phase of the pieces
+come from the same figures as the top's M6 straps over the lanes, so the two
+cannot drift apart. The metal is the same, and the top lands one V5 via on
+every piece. The solver now takes a lane's current at the via of each
+crossing, so the drop along M5 between two landings is seen by neither level.
+It is held by the lane pins' line of the budget above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Worst pin (VDD / VSS)
+     - Grid stage, top cells at 30 mW
+     - Sign-off run, placed power
+   * - Lanes
+     - 2.10 / 2.00 mV
+     - 1.92 / 1.81 mV
+   * - North strip
+     - 6.88 / 11.52 mV
+     - 10.43 / 12.63 mV
+   * - South strip
+     - 7.58 / 6.48 mV
+     - 5.35 / 4.92 mV
+
+The sign-off run reads 1.49% on VDD and 1.80% on VSS against the top's 2%.
+Its worst pins lie in the east half of the north strip, above the grid
+stage's estimate there, because the top's cells draw more there than an
+even share. The north strip's VSS is therefore the grid's thinnest margin.
+When the lane pins were one shape each, the lanes read 32.6 mV (VDD) and
+39.4 mV (VSS) at the grid stage.
 
 Memories and synchronizers
 ==========================

@@ -29,7 +29,7 @@ $(eval $(call lane_stamp,floorplan,flow/lane/floorplan.tcl $(LANE_COMMON),$(LANE
 $(eval $(call lane_stamp,macros,flow/lane/macros.tcl $(LANE_COMMON),$(LANE_DIR)/2_1_floorplan.odb,$(LAYOUT_RUN)))
 $(eval $(call lane_stamp,pins,flow/lane/pins.tcl $(LANE_COMMON),$(LANE_DIR)/2_2_macros.odb,$(LAYOUT_RUN)))
 $(eval $(call lane_stamp,pdn,flow/lane/pdn.tcl $(LANE_COMMON),$(LANE_DIR)/2_3_pins.odb,$(LAYOUT_RUN)))
-$(eval $(call lane_stamp,abstract,flow/lane/abstract.tcl $(LANE_COMMON),$(LANE_DIR)/2_4_pdn.odb,$(LAYOUT_RUN)))
+$(eval $(call lane_stamp,abstract,flow/lane/abstract.tcl flow/common/lane_straps.tcl $(LANE_COMMON),$(LANE_DIR)/2_4_pdn.odb,$(LAYOUT_RUN)))
 $(eval $(call lane_stamp,scan_swap,flow/lane/scan_swap.tcl $(LANE_COMMON),$(LANE_DIR)/2_4_pdn.odb,$(LAYOUT_RUN)))
 $(eval $(call lane_stamp,place_initial,flow/lane/place_initial.tcl $(LANE_COMMON),$(LANE_DIR)/2_5_scan_swap.odb,$(LAYOUT_RUN)))
 $(eval $(call lane_stamp,scan_stitch,flow/lane/scan_stitch.tcl $(LANE_COMMON),$(LANE_DIR)/3_1_place_initial.odb,$(LAYOUT_RUN)))

@@ -50,7 +50,7 @@ define top_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(TOP_BUILD)/logs/times.txt
 endef
 
-.PHONY: top-picture top-synth top-floorplan top-pins top-grid top-place top-htree top-cts top-taps top-groute top-route top-eco top-final top-early top-ci FORCE
+.PHONY: top-picture top-synth top-floorplan top-pins top-grid top-bumps top-grid-drop top-grid-vias top-grid-checks-bad-input top-place top-htree top-cts top-taps top-groute top-route top-eco top-final top-early top-ci FORCE
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -93,10 +93,56 @@ $(TOP_BUILD)/3_pins.odb: $(TOP_BUILD)/pins.digest
 	$(call top_stage,pins)
 
 $(TOP_BUILD)/grid.digest: FORCE $(TOP_BUILD)/3_pins.odb
-	$(call top_digest,$(TOP_BUILD)/3_pins.odb flow/top/grid.tcl $(TOP_COMMON) $(TOP_LANE_LIB_SS))
+	$(call top_digest,$(TOP_BUILD)/3_pins.odb flow/top/grid.tcl flow/top/bumps.tcl flow/common/lane_straps.tcl $(TOP_COMMON) $(TOP_LANE_LIB_SS))
 
 $(TOP_BUILD)/4_grid.odb: $(TOP_BUILD)/grid.digest
 	$(call top_stage,grid)
+
+# Supply feed points for the sign-off run: the V8 vias under each bump pad,
+# from the grid database, written into the committed settings
+BUMP_SOURCES ?= signoff/tru_bumps.toml
+
+top-bumps: $(TOP_BUILD)/4_grid.odb
+	GRID_DB=$(TOP_BUILD)/4_grid.odb BUMP_SOURCES=$(BUMP_SOURCES) $(LAYOUT_RUN) scripts/bump_sources.tcl \
+	  > $(TOP_BUILD)/logs/bumps.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/bumps.log; exit 1; }
+	@grep "feed points\|^wrote" $(TOP_BUILD)/logs/bumps.log
+
+# Static drop of the grid alone, fed at those points, with each lane at its
+# own sign-off run's power and the top's cells at an even share of TOP_CELL_MW.
+# GRID_DROP_SHARES=1 adds each layer's share of the worst drops.
+LANE_REPORT ?= $(BUILD)/signoff/tru_lane/report.json
+TOP_CELL_MW ?= 30
+GRID_DB ?= $(TOP_BUILD)/4_grid.odb
+GRID_DEF ?= $(TOP_BUILD)/4_grid.def
+GRID_DROP_OUT ?= $(TOP_BUILD)/grid_drop
+GRID_DROP_SHARES ?= 0
+lane_power_mw = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(LANE_REPORT) 2>/dev/null)
+
+top-grid-drop: $(GRID_DB) $(BUMP_SOURCES)
+	@[ -n "$(lane_power_mw)" ] || { echo "top-grid-drop: no power_mw in $(LANE_REPORT)"; exit 1; }
+	@mkdir -p $(GRID_DROP_OUT)
+	@rm -f $(GRID_DROP_OUT)/grid_drop.rpt; start=$$(date +%s); \
+	$(TOP_ENV) GRID_DB=$(GRID_DB) GRID_DEF=$(GRID_DEF) BUMP_SOURCES=$(BUMP_SOURCES) LANE_POWER_MW=$(lane_power_mw) \
+	  TOP_CELL_MW=$(TOP_CELL_MW) GRID_DROP_SHARES=$(GRID_DROP_SHARES) GRID_DROP_DIR=$(GRID_DROP_OUT) \
+	  GRID_DROP_REPORT=$(GRID_DROP_OUT)/grid_drop.rpt \
+	  $(GRID_DROP_RUN) flow/top/grid_drop.tcl > $(GRID_DROP_OUT)/grid_drop.log 2>&1; status=$$?; \
+	cat $(GRID_DROP_OUT)/grid_drop.rpt 2>/dev/null; \
+	echo "grid drop $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] || { grep -h "^Error\|ERROR" $(GRID_DROP_OUT)/grid_drop.log; exit 1; }
+
+# V5 cuts on each lane supply pin shape, against the derivation's least:
+# 1.0 mV of V5 drop for a lane's 276.9 mA a rail at 11.8 ohm a cut
+GRID_VIA_LEAST ?= 3270
+
+top-grid-vias: $(GRID_DB)
+	@mkdir -p $(GRID_DROP_OUT)
+	@GRID_DB=$(GRID_DB) GRID_VIA_LEAST=$(GRID_VIA_LEAST) GRID_VIA_REPORT=$(GRID_DROP_OUT)/grid_vias.rpt \
+	  $(LAYOUT_RUN) flow/top/grid_vias.tcl > $(GRID_DROP_OUT)/grid_vias.log 2>&1; status=$$?; \
+	grep -v "^read \|^generated-by" $(GRID_DROP_OUT)/grid_vias.log; exit $$status
+
+# Both grid checks on doctored grids and a moved feed point; each must fail
+top-grid-checks-bad-input: $(TOP_BUILD)/4_grid.odb
+	LAYOUT_RUN="$(LAYOUT_RUN)" BUILD=$(BUILD) bash scripts/grid_checks_fails.sh $(TOP_BUILD)/4_grid.odb $(BUMP_SOURCES)
 
 $(TOP_BUILD)/scan_swap.digest: FORCE $(TOP_BUILD)/4_grid.odb
 	$(call top_digest,$(TOP_BUILD)/4_grid.odb flow/top/scan_swap.tcl $(TOP_COMMON))

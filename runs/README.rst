@@ -286,3 +286,13 @@ signal wires.
      - n/a
      - n/a
      - `The lane's mutant survivors <2026-12-23_mutants_lane.rst>`_
+   * - top on the new supply grid with the lane pins in pieces, sign-off ir 1.80% (VSS)
+     - top
+     - final, merged GDS
+     - +0.1 (flow)
+     - 0
+     - +5.6 (flow)
+     - 0
+     - 0
+     - 8,346
+     - `Top supply grid redesigned, and the lane's supply pins declared in pieces <2026-12-23_top_grid.rst>`_

@@ -1,5 +1,6 @@
 # tru: the shared top, with the eight hardened lanes u_lane0 to u_lane7
-include = "signoff/tru.limits.toml"
+# The supply feed points at the bump sites come from scripts/bump_sources.tcl (make top-bumps).
+include = ["signoff/tru.limits.toml", "signoff/tru_bumps.toml"]
 design = "design.json"
 
 [vars]
