@@ -297,6 +297,9 @@ class Stream:
         self.in_order = 0
         self.run_rows = 0
         self.page_runs = 0
+        self.late_column = 0
+        self.late_line = 0
+        self.late_cycles = 0
 
 
 def batch_error(batch, last_row):
@@ -588,6 +591,25 @@ def case_review_r5(rng):
     rows = pick_rows(rng, first, 300, {1: 25, 2: 5, 4000: 1})
     streams.append(uniform_stream(rng, rows, first, [0, 1, 0, 1, 1, 0, 1, 0],
                                   note="rows that skip whole pages"))
+
+    # Column 7 alone, one 64-bit literal page of 166 lines (128 + 38). Its last request run is tags 32 to 37
+    # and fits once 38 lines are released, while stream line 38 is held back 400 cycles. The new line of
+    # tag 37 then comes back before tag 39 of the first lap is read. A separate generator leaves the streams
+    # above as they were.
+    late_rng = random.Random("review_r5-late")
+    first = late_rng.getrandbits(39)
+    values = [random_value(late_rng, 64) for _ in range(1312)]
+    rows = [first + 2 * index for index in range(656)]
+    others = [Column(lines=[late_rng.getrandbits(LINE_BITS) for _ in range(4)], width_code=late_rng.randint(0, 3),
+                     first_row=late_rng.getrandbits(ROW_BITS)) for _ in range(LANES - 1)]
+    late = Stream(others + [Column([Page([Run.literal(values)])], 3, first)], 0x80,
+                  make_batches(late_rng, rows, full=True),
+                  "column 7 alone, 166 lines, stream line 38 returned 400 cycles late, 40-cycle memory")
+    late.latency = 40
+    late.late_column = 7
+    late.late_line = 38
+    late.late_cycles = 400
+    streams.append(late)
     return streams
 
 
@@ -941,6 +963,9 @@ def write_case(name, directory, seed):
         words[9] = stream.in_order
         words[10] = stream.run_rows
         words[11] = stream.page_runs
+        words[12] = stream.late_column
+        words[13] = stream.late_line
+        words[14] = stream.late_cycles
         for number, column in enumerate(stream.columns):
             at = COLUMN_OFFSET + COLUMN_WORDS * number
             span = max(column.length(), len(column.lines), 1)
@@ -974,6 +999,8 @@ def write_case(name, directory, seed):
                   % (len(streams), STREAM_WORDS, COLUMN_OFFSET, COLUMN_WORDS))
         if any(stream.run_rows for stream in streams):
             out.write("// words 10 and 11 of a run-timing stream: requested rows a run, runs a page\n")
+        if any(stream.late_cycles for stream in streams):
+            out.write("// words 12 to 14 of a stream with a late line: column, stream line, extra memory latency\n")
         for index, (stream, words) in enumerate(config):
             out.write("// stream %d: %s\n" % (index, stream.note))
             out.write("@%x\n" % (index * STREAM_WORDS))

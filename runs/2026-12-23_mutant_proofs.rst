@@ -118,3 +118,79 @@ check                                          result         time
 
 No mutant draw was rerun, because no new test kills a survivor. A proof does not change the sign-off
 command's count, so the draws stay at seed 1 30 of 30 and seed 2 27 of 30 (16 of 20 in control).
+
+Late line at the end of a stream (seed 2, 9)
+--------------------------------------------
+
+The survivor's line is 37, not 73. The mutated netlist compares the read line with ``{4'h9, b, 1'h1}``, a
+6-bit constant (37, or 39 with the mutant's bit set), which the section above read as 0x49. The argument
+holds with the tags moved: the mutant clears ``line_valid[37]`` at the read of tag 39, and with
+``COL_LENGTH`` = 128 k + 38 or 128 k + 39 the last run is tags 32 to 37 or 32 to 38, which fits while tag 39
+of the earlier lap is not yet read. A first case built on line 74 left the survivor standing.
+
+The bench's memory model can now hold back one line of one column. Words 12 to 14 of a stream in the case
+file give the column, the stream line and the extra latency, and 0 leaves them off, so every other case file
+stays as it was. The case is stream 9 of ``test=review_r5``. Column 7 is the only active column and holds
+one 64-bit literal page of 166 lines (128 + 38), every second row is requested, and the memory answers in 40
+cycles, with stream line 38 held back 400 cycles more. We put it in ``review_r5`` because that run checks
+how streams end and closes each one with STOP and IDLE, which this case needs. ``test=errors`` waits for an
+error on every stream, and ``test=handshakes`` drops requests at random, which would move the short last
+request.
+
+The window is real only if the new line of tag 37 comes back before line 38. The memory model records the
+furthest stream line that came back ahead of the late line, and the bench requires line 38 + 127, a whole
+lap of tags. The unchanged RTL passes::
+
+    R5 a late line at the end of the stream: 656 tuples checked, 82 batches, cycle 32784
+    R5 a late line at the end of the stream: stream line 38 of column 7 came back after stream line 165
+
+With mutant 9 on, the lane drops the new line of tag 37 and the run stops at the watchdog, with all 166
+lines returned and 165 released::
+
+    BENCH FAIL at cycle 400001: watchdog: test review_r5 still running after 400000 cycles; 144 tuples, 36 batches, 803 requests, ...
+
+``scripts/late_line_fails.sh`` cuts the extra latency to 16 cycles and needs the window check to fail::
+
+    caught early line: R5 a late line at the end of the stream: stream line 38 was overtaken only up to line 127
+
+The run grew from 29,759 to 32,804 cycles (0.6 s), and the twelve runs take 14.7 s together. The mutant's
+run ends at the watchdog after 8.5 s.
+
+The seed-2 draw (``signoff run signoff/tru.toml --only mutants --seed 2 -j 4``) now catches survivor 9 in
+``test=review_r5``:
+
+=============================  ==================  ==================
+draw, seed 2                   before              after
+=============================  ==================  ==================
+all                            27 of 30 (90 %)     28 of 30 (93.3 %)
+control                        16 of 20 (80 %)     16 of 20 (80 %)
+run time                       1,112 s             1,024 s
+=============================  ==================  ==================
+
+The "before" run already had the case on line 74 and left survivor 9 standing, so it gives the same count as
+the draw without the case.
+
+Order of steps in the recount proof
+-----------------------------------
+
+``scripts/prove_decoder_recount.sh`` optimized the miter before it gave the registers their zero start and
+turned undefined values into free inputs. Registers without a reset were therefore undefined during the
+first optimization and could be folded, which is the fault that the page-buffer proof had. The script now
+runs both ``setundef`` steps right after the cut of the macros, as ``scripts/prove_pbuf_read.sh`` does, and
+its prover has the same 600 s limit. The failing twin calls the same script, so it changed with it.
+
+====================================  ==================  ==================
+miter                                 before              after
+====================================  ==================  ==================
+registers                             2,373               2,387
+free inputs                           747                 16,625
+``survivor``                          proved, 24 s        proved, 95 s
+``missing`` (must fail)               not run             caught, frame 11
+====================================  ==================  ==================
+
+The free inputs grew because ``setundef -undriven -anyseq`` also replaces every undefined constant with a
+free input, and these constants are now still in the design when it runs. Before, the optimization chose
+their values. The proof holds either way::
+
+    Networks are equivalent.  Time =    95.26 sec
+    caught missing recount: NOT PROVED missing: Networks are NOT EQUIVALENT.  Time =   134.26 sec Output 1 of miter "miter" was asserted in frame 11.

@@ -40,7 +40,8 @@ signoff_step() {
   step handshake-proof-bad-input bash scripts/prove_command_handshake_fails.sh
   step pbuf-read-proof bash scripts/prove_pbuf_read.sh drain
   step pbuf-read-proof-always bash scripts/prove_pbuf_read.sh always
-  step pbuf-read-proof-bad-input bash scripts/prove_pbuf_read_fails.sh ) &
+  step pbuf-read-proof-bad-input bash scripts/prove_pbuf_read_fails.sh
+  step late-line-bad-input bash scripts/late_line_fails.sh ) &
 function_jobs=$!
 
 # layout of the lane at full size, as far as the flow goes

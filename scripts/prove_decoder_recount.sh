@@ -183,6 +183,8 @@ endmodule
 EOF
 
 # miter to AIGER, every register starting at 0 as in the mutant draw's own proofs
+# The zero start is set before the first optimization, which would otherwise fold registers without a
+# reset as undefined.
 cat > "$scratch/miter.ys" <<EOF
 read_verilog -sv -lib $scratch/boxes.v
 read_slang --top recount_miter -Irtl rtl/tru_pkg.sv rtl/tru_pb_ram.sv rtl/lane/tru_lane_pbuf.sv rtl/lane/tru_lane_decoder.sv $scratch/mutant.sv $scratch/miter.sv
@@ -190,6 +192,8 @@ hierarchy -top recount_miter
 proc
 flatten
 cutpoint -blackbox
+setundef -undriven -anyseq
+setundef -zero -init
 async2sync
 chformal -lower
 delete t:\$print
@@ -198,8 +202,7 @@ memory_map
 techmap
 opt -fast
 dffunmap
-setundef -zero -init
-setundef -undriven -anyseq
+setundef -zero
 aigmap
 opt_clean
 write_aiger -zinit -B $scratch/miter.aig
@@ -208,7 +211,7 @@ yosys -q -l "$scratch/miter.log" "$scratch/miter.ys" > /dev/null 2>&1
 
 # signal correspondence, induction and PDR
 # The prover writes any unsolved miter into its working folder, so it runs in the scratch folder.
-(cd "$scratch" && yosys-abc -c "read_aiger miter.aig; strash; dprove" > dprove.log 2>&1) || true
+(cd "$scratch" && timeout 600 yosys-abc -c "read_aiger miter.aig; strash; dprove" > dprove.log 2>&1) || true
 if grep -q 'Networks are equivalent' "$scratch/dprove.log"; then
   echo "PROVED $variant: the decoder and its mutant give the same outputs; see $scratch/dprove.log"
   exit 0
