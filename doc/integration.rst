@@ -381,5 +381,9 @@ signed-off run.
 Open points
 ===========
 
-* The bump sites need an origin in the section Power, or a list, before the
-  hand-off's bump check can run, and the top's M9 grid must meet them.
+* The timing models cover the functional mode only. Scan shift is timed inside
+  the block and needs no model at the accelerator's top, since the scan ports
+  run at 100 MHz.
+* The register files have a typical view and no power data, so every figure
+  that passes through them (timing at SS and FF, power and IR drop) is an
+  estimate until the macro gets full views.
