@@ -75,4 +75,12 @@ for result in $(grep -lx fail "$log_dir"/*.result); do
   echo "failed: $(basename "$result" .result)"
 done
 echo "ci: $passed passed, $failed failed, ${SECONDS} s"
-[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
+# A step whose verdict file is missing (a crash, a full disk) counts as failed.
+missing=0
+for name in function lane-function xcheck recount-proof recount-proof-bad-input handshake-proof handshake-proof-bad-input pbuf-read-proof pbuf-read-proof-always pbuf-read-proof-bad-input late-line-bad-input lane-flow lane-scan lane-early lane-equiv equiv-bad-input top-flow top-equiv top-scan flat-timing flat-bad-input targets targets-bad-input lane-floorplan top-floorplan; do
+  if ! grep -qx pass "$log_dir/$name.result" 2>/dev/null; then
+    echo "no pass from: $name"
+    missing=$((missing + 1))
+  fi
+done
+[ "$failed" -eq 0 ] && [ "$missing" -eq 0 ]

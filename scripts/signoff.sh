@@ -58,4 +58,12 @@ for result in $(grep -lx fail "$log_dir"/*.result); do
   echo "failed: $(basename "$result" .result)"
 done
 echo "signoff: $passed passed, $failed failed, ${SECONDS} s"
-[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
+# A step whose verdict file is missing (a crash, a full disk) counts as failed.
+missing=0
+for name in lane-flow lane-signoff lane-scan top-flow top-signoff top-scan four-state flat-timing targets lane-floorplan top-floorplan; do
+  if ! grep -qx pass "$log_dir/$name.result" 2>/dev/null; then
+    echo "no pass from: $name"
+    missing=$((missing + 1))
+  fi
+done
+[ "$failed" -eq 0 ] && [ "$missing" -eq 0 ]
