@@ -78,7 +78,8 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+11",
       "+test=errors",
-      "+test=registers"
+      "+test=registers",
+      "+test=prefetch_flush"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1089,4 +1089,11 @@ active column reads next made the request arbiter and the return check count
 a release that no request covered, so their counts went below zero and the
 stream never went idle (``test=errors``, streams 104 to 108). Both counts now
 stay at zero on such a release, as the interface specification, section
-Errors, requires. The lane is unchanged, so its sign-off stands.
+Errors, requires.
+
+One change has been made in the lane. A prefetch entry's next-line flag was
+computed from the previous entry's offset of the cycle before, even when that
+entry had only just arrived and its old offset belonged to another slot or,
+after a flush, to another run. The cursor then took a row of a later line as
+the next line's row and read a wrong word (``test=prefetch_flush``). The flag
+is now cleared while the previous entry is arriving.

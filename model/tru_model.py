@@ -38,6 +38,7 @@ COLUMN_OFFSET = 16
 CASE_NAMES = [
     "workload", "review_r1", "review_r2", "review_r4", "review_r5",
     "review_r6", "handshakes", "resets", "reset_sweep", "errors", "registers", "lane_timing",
+    "prefetch_flush",
 ]
 
 
@@ -900,6 +901,49 @@ def case_lane_timing(rng):
     return streams
 
 
+def flush_pair_pages(rng, first, pairs, per_page=16):
+    """64-bit literal pages of run pairs: a short run with no requested row, then a run of 32 rows whose
+    requested rows are a row in line 0, two rows in line 1 and one in line 3 in a word below the second
+    row's word. The short run's length puts the old offset of the third row in line 2 modulo 16 lines, and
+    a few requested rows in the last line move the next pair's first row to another slot phase."""
+    pages = []
+    rows = []
+    base = first
+    for index in range(pairs):
+        if index % per_page == 0:
+            pages.append(Page([]))
+        head_word = rng.randrange(1, 6)
+        second = 8 + head_word
+        third = 8 + rng.randrange(head_word + 1, 8)
+        fourth = 24 + rng.randrange(head_word)
+        short = 16 + rng.randrange(8) - third + 128 * rng.randrange(2)
+        pages[-1].runs.append(Run.literal([random_value(rng, 64) for _ in range(short)]))
+        pages[-1].runs.append(Run.literal([random_value(rng, 64) for _ in range(32)]))
+        base += short
+        tail = sorted(rng.sample(range(fourth + 1, 32), rng.randrange(min(8, 32 - fourth))))
+        for offset in [rng.randrange(8), second, third, fourth] + tail:
+            rows.append(base + offset)
+        base += 32
+    return pages, rows
+
+
+def case_prefetch_flush(rng):
+    streams = []
+    for ready_mode in range(2):
+        first = 0x50_0000_0000 + ready_mode * 0x100_0000 + rng.getrandbits(16)
+        pages, rows = flush_pair_pages(rng, first, 100)
+        columns = []
+        for _ in range(LANES):
+            values = random.Random(rng.getrandbits(32))
+            own = [Page([Run.literal([random_value(values, 64) for _ in range(run.rows)]) for run in page.runs])
+                   for page in pages]
+            columns.append(Column(own, 3, first))
+        streams.append(Stream(columns, 0xFF, make_batches(rng, rows),
+                              "eight 64-bit literal columns of run pairs, a row stepping two lines after each flush"
+                              + (", tup_ready random" if ready_mode else "")))
+    return streams
+
+
 CASES = {
     "workload": (case_workload, 300),
     "review_r1": (case_review_r1, 64),
@@ -913,6 +957,7 @@ CASES = {
     "errors": (case_errors, 40),
     "registers": (case_registers, 100),
     "lane_timing": (case_lane_timing, 300),
+    "prefetch_flush": (case_prefetch_flush, 64),
 }
 
 

@@ -213,8 +213,10 @@ module tru_lane_prefetch
 
   // The next-line flag and the word are taken from the registered offsets, because the same-line
   // compare already fills the cycle after the bank read. Both are a cycle late, so they count only
-  // for entries that were valid in the cycle before (entry_settled). Rows the cursor may take lie
-  // within the eight lines the queue holds, so four low bits of the line number are enough.
+  // for entries that were valid in the cycle before (entry_settled). The next-line flag is also
+  // cleared while the entry before is arriving, because that entry's old offset belongs to another
+  // slot, or to another run after a flush. Rows the cursor may take lie within the eight lines the
+  // queue holds, so four low bits of the line number are enough.
   logic [ENTRIES-1:0][3:0] line_low;
 
   always_comb begin
@@ -233,7 +235,8 @@ module tru_lane_prefetch
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      entry_next_line[entry] <= !repeat_run && line_low[entry] == line_low[(entry + ENTRIES - 1) % ENTRIES] + 4'd1;
+      entry_next_line[entry] <= !repeat_run && !arrive[(entry + ENTRIES - 1) % ENTRIES] &&
+                                line_low[entry] == line_low[(entry + ENTRIES - 1) % ENTRIES] + 4'd1;
       entry_word[entry] <= 3'(entry_offset[entry][5:0] >> (2'd3 - width_code));
     end
   end
