@@ -579,7 +579,8 @@ section Clocking.
    * - ``mrsp_*`` in, ``mrsp_credit`` out
      - 430
      - 0
-     - The top's 390 ps outside the block plus its buffer in the south strip
+     - The top's 390 ps outside the block plus its buffer in the south strip,
+       which is SLVT because an RVT buffer takes the whole 40 ps at SS
    * - ``ret_valid``, ``ret_slot`` in
      - 300
      - 40
@@ -633,6 +634,17 @@ covers the eight taps.
      - 300 ps
    * - Margin to the insertion limit
      - 100 ps
+
+The top's port budgets count from the mean clock arrival over every register
+of the block, and nine in ten of those registers are in the lanes. While the
+top is built, the lanes are timing models, so the constraints take one of the
+top's own registers as the reference. An output launched in that register's
+tree then gets up to 50 ps of reconvergence credit that the whole block does
+not give, because the lane register that flat timing takes shares only the
+trunk of the H-tree. The top's first ECO round and its final stage therefore
+also time the outputs' setup from a lane's clock pin, moved by the whole
+block's mean arrival at SS. Inputs keep the top's reference, which is the
+stricter one for them while the top's registers arrive later than the lanes'.
 
 Hold across boundaries
 ----------------------

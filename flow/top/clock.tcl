@@ -66,6 +66,99 @@ proc lane_register_arrivals {corners} {
     return $targets
 }
 
+# Number of register clock pins in one lane, from the same figure
+proc lane_register_count {} {
+    set path [string map [list CORNER SS] $::env(LANE_INSERTION)]
+    set file [open $path]
+    set found [regexp {over ([0-9]+) clock pins} [read $file] -> count]
+    close $file
+    if {!$found} {
+        error "no clock pin count in $path"
+    }
+    return $count
+}
+
+# Port budgets against the whole block
+# The SDC counts the port budgets from the register nearest the mean clock
+# arrival. With the lanes as timing models that is one of the top's own
+# registers, which may sit in the tree that launches a port path and then
+# lends it up to 50 ps of reconvergence credit. Flat timing sees the lanes'
+# registers too and takes one of them, which shares only the trunk, and it
+# read tup_data 54 ps worse than the flow did. Setup at the outputs is
+# therefore also timed from the clk pin of the lane nearest the whole
+# block's mean, with the budgets moved by that mean's distance from the pin
+# at SS, scaled by the pin's early to late ratio since an output's budget
+# counts from the early edge. The move is made for SS, the setup corner, and
+# leaves FF setup 60 to 70 ps optimistic, where there is over 100 ps to
+# spare. Inputs keep the SDC's own reference. At SS the top's registers
+# sit later than the lanes', so it is the stricter one for them, and a lane
+# pin as reference gives no reconvergence credit to an input captured in a
+# lane, which read those paths 12 ps worse than flat timing. Hold keeps the
+# SDC's own reference too.
+proc whole_block_reference {} {
+    set corners {SS FF}
+    set lane_means [lane_register_arrivals $corners]
+    set lane_count [expr {8 * [lane_register_count]}]
+    set top_pins [get_pins -of_objects [all_registers -clock clk -rise_clock clk -edge_triggered] -filter "name == CLK"]
+    set step [expr {max(1, [llength $top_pins] / 400)}]
+    set sample {}
+    for {set index 0} {$index < [llength $top_pins]} {incr index $step} {
+        lappend sample [lindex $top_pins $index]
+    }
+    set top_count [llength $top_pins]
+    set means [dict create]
+    foreach corner $corners {
+        set top_mean [mean_corner_arrival $sample $corner]
+        dict set means $corner [expr {($top_count * $top_mean + $lane_count * [dict get $lane_means $corner]) \
+            / ($top_count + $lane_count)}]
+    }
+
+    set best ""
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == tru_lane"] -filter "name == clk"] {
+        set miss 0.0
+        foreach corner $corners {
+            set at [expr {[corner_arrival $pin $corner] + [lane_insertion $corner]}]
+            set miss [expr {max($miss, abs($at - [dict get $means $corner]))}]
+        }
+        if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss $pin]
+        }
+    }
+    set pin [lindex $best 1]
+    with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clk arrival at [get_full_name $pin] in SS"
+    }
+    set output_offset [expr {([dict get $means SS] - $late) * $early / $late}]
+    puts [format "output setup also from %s plus %.1f ps (whole-block mean SS %.1f ps, FF %.1f ps; %d top and %d lane registers)" \
+        [get_full_name $pin] $output_offset [dict get $means SS] [dict get $means FF] $top_count $lane_count]
+    list [get_full_name $pin] $output_offset
+}
+
+# A copy of the SDC whose setup budgets at the core clock's outputs also
+# count from that lane pin, read over the SDC already in force
+proc read_whole_block_sdc {sdc copy reference} {
+    lassign $reference pin output_offset
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    set line {set core [at_mean_arrival clk]}
+    if {[regexp -all -- {set core \[at_mean_arrival clk\]} $text] != 1} {
+        error "$sdc must set the core clock's port reference once, as '$line'"
+    }
+    set text [string map [list $line "$line\nset core_whole \[list -clock clk -reference_pin \[get_pins {$pin}\]\]"] $text]
+    set outputs [regsub -all -- {set_output_delay \{\*\}\$core -max (\S+)} $text \
+        "set_output_delay {*}\$core_whole -max \[expr {\\1 - $output_offset}\] -add_delay" text]
+    if {!$outputs} {
+        error "$sdc: no output budget of the core clock found to move"
+    }
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+    read_checked_sdc $copy
+    set_propagated_clock [all_clocks]
+}
+
 # Delay cells for the chains ahead of the tree roots, with their late delay
 # at SS and FF in ps, as measured in a chain on extracted wires. The lanes'
 # SLVT trees speed up less at FF than any one cell does (their insertion

@@ -58,9 +58,47 @@ if {$::env(ECO_LAST)} {
     puts "delay cells added: [balance_top_trees $roots $lane_arrivals {}]"
 }
 
+# Input buffers before the lanes in SLVT
+# A return-bus input has 390 ps outside the block and 40 ps for its buffer
+# ahead of the lane's 430 ps budget. The RVT buffer takes 40.4 ps at SS with
+# 2.5 ps of wire, which left the paths at 0 ps, and setup repair does not
+# change a cell's threshold, so the flavour is swapped here. Footprint,
+# place and wires stay as they are. A buffer behind a hold buffer keeps its
+# flavour, since a faster one would need more hold delay.
+set faster_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match hold* [$inst getName]]} continue
+        if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> footprint]} continue
+        set buffer_out [$inst findITerm Y]
+        set lane_only 1
+        foreach load [[$buffer_out getNet] getITerms] {
+            if {$load ne $buffer_out && [[[$load getInst] getMaster] getName] ne "tru_lane"} {
+                set lane_only 0
+            }
+        }
+        set faster [[ord::get_db] findMaster ${footprint}_ASAP7_75t_SL]
+        if {!$lane_only || $faster eq "NULL"} continue
+        $inst swapMaster $faster
+        incr faster_buffers
+    }
+}
+puts "input buffers before lane pins made SLVT: $faster_buffers"
+
 # Timing repair, hold with scan_en free as on the global routes
+# In the first round, output setup is repaired against the whole block's
+# mean as well, as flat timing reads it. The last round keeps the SDC alone:
+# repair there upsized drivers on tup_data ports, and the rerouted nets took
+# the long way (tup_data[64] 131 ps of wire at SS against 84 ps). The final
+# stage checks the outputs against the whole block again.
 read_checked_sdc constraints/tru_func.sdc
 set_propagated_clock [all_clocks]
+if {!$::env(ECO_LAST)} {
+    read_whole_block_sdc constraints/tru_func.sdc $reports/${stage}_whole_block.sdc [whole_block_reference]
+}
 # Sign-off extracts the routed top again and finds long wires slower than
 # our extraction does, so near-critical ends at SS read up to 15 ps less
 # slack there. Setup repair aims for that margin, and hold repair must keep

@@ -102,6 +102,19 @@ foreach net [$block getNets] {
 
 check_stage tru final $reports {constraints placement supply slack routed}
 
+# Output setup against the whole block's mean, with the SDC's own checks kept
+read_whole_block_sdc constraints/tru_func.sdc $reports/final_whole_block.sdc [whole_block_reference]
+set whole_block [format "worst setup slack %.1f ps with the outputs also timed against the whole block's mean" [sta::worst_slack -max]]
+set record [open $reports/final_whole_block.rpt w]
+puts $record $whole_block
+close $record
+report_checks -path_delay max -to [all_outputs] -group_path_count 10 -format end >> $reports/final_whole_block.rpt
+report_checks -path_delay max -to [all_outputs] -group_path_count 2 -digits 1 >> $reports/final_whole_block.rpt
+puts "final: $whole_block"
+if {[sta::worst_slack -max] < 0 && [pending_reason tru slack] eq ""} {
+    error "final: $whole_block, and signoff/pending has no tru:slack row"
+}
+
 foreach name {6_final.odb 6_final.def 6_final.v} {
     file rename -force $top_build/$name.new $top_build/$name
 }
