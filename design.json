@@ -78,8 +78,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+11",
       "+test=errors",
-      "+test=registers",
-      "+test=prefetch_flush"
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1107,5 +1107,6 @@ One change has been made in the lane. A prefetch entry's next-line flag was
 computed from the previous entry's offset of the cycle before, even when that
 entry had only just arrived and its old offset belonged to another slot or,
 after a flush, to another run. The cursor then took a row of a later line as
-the next line's row and read a wrong word (``test=prefetch_flush``). The flag
+the next line's row and read a wrong word (the case ``prefetch_flush``, run by
+``test=review_r6``). The flag
 is now cleared while the previous entry is arriving.

@@ -7,7 +7,8 @@ row as a line step (``entry_step``) only together with the row before it, so the
 cycle of use. It may, however, have arrived only in the cycle before. The flag was then computed from the old
 offset that the entry kept from another slot, or from the previous run after a flush.
 
-``test=prefetch_flush`` builds that case. Eight 64-bit literal columns carry pairs of runs: a short run with no
+The case ``prefetch_flush`` builds it, and ``test=review_r6`` runs its two streams after its own, since the
+sign-off limits allow at most 12 bench runs. Eight 64-bit literal columns carry pairs of runs: a short run with no
 requested row, then a run of 32 rows with a requested row in line 0, two in line 1 and one in line 3. The short
 run's length leaves the old offset of the third requested row exactly one line (modulo 16) below the fourth
 row. A retire read on the third row's register file in the refill cycle delays that entry by a cycle. The
@@ -22,6 +23,10 @@ word 1 of line 2 for row 0x500000bf8e::
 
     tuple 63 (slot 63) column 7 is 0xe661c21cac7d3a64, expected 0xd19cfef974c99483
     BENCH FAIL
+
+Run inside ``test=review_r6``, the same RTL fails at another tuple of the first stream::
+
+    BENCH FAIL join at cycle 13133: tuple 51 (slot 51) column 6 is 0x9f63f1ad95d01934, expected 0x869547ef55d4ada0
 
 With the error limit raised, the case gives 54 wrong values in 7 of the 8 lanes, 20 in the first stream and 34
 in the second. A stale flag in the other direction (a line step read as none) makes the cursor stall a cycle
@@ -39,7 +44,7 @@ unchanged in depth.
 =====================  ==========================  ===========================================
 run                    RTL of commit f421fd3        with the fix
 =====================  ==========================  ===========================================
-``prefetch_flush``     BENCH FAIL, 54 wrong values  BENCH PASS
+``review_r6``          BENCH FAIL at tuple 51       BENCH PASS, 1,430 more tuples
 ``lane_timing``        pass                         pass, same cycle count
 ``review_r2``          pass                         pass, same cycle count
 ``workload``           pass                         pass, same cycle count
