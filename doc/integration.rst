@@ -68,7 +68,7 @@ inside the block.
 
 The insertion from the ``clk`` pin to the flops and register-file clock pins,
 measured on the routed block with extracted wires and no driving cell at the
-pin (``make handoff``, files ``insertion_*.txt``):
+pin (``make handoff`` on the release build of commit 5fea22f, files ``insertion_*.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -79,17 +79,17 @@ pin (``make handoff``, files ``insertion_*.txt``):
      - Least
      - Most
    * - SS
-     - 400.9 ps
-     - 389.6 ps
-     - 423.1 ps
+     - 413.8 ps
+     - 399.8 ps
+     - 440.2 ps
    * - TT
-     - 314.6 ps
-     - 303.8 ps
-     - 332.4 ps
+     - 325.2 ps
+     - 313.3 ps
+     - 342.5 ps
    * - FF
-     - 267.7 ps
-     - 257.2 ps
-     - 283.5 ps
+     - 277.2 ps
+     - 265.0 ps
+     - 296.9 ps
 
 The accelerator's tree should deliver its edge at the ``clk`` pin that much
 earlier than at the scan engine's and join unit's registers, using the mean.
@@ -255,7 +255,7 @@ The models carry the clock insertion of ``clk`` and ``pclk`` as clock tree
 path arcs, and the insertion reports give the same measurement over the
 registers, for example::
 
-   clock insertion SS: mean 400.9 ps, min 389.6 ps, max 423.1 ps over 79387 clock pins (flops and register files)
+   clock insertion SS: mean 413.8 ps, min 399.8 ps, max 440.2 ps over 79387 clock pins (flops and register files)
 
 The accelerator's tree should balance against the mean. The models leave out
 the exceptions given with ``-to`` or ``-through``, which are the bounds on
@@ -264,21 +264,19 @@ can read tighter than the block's own timing. The register files have a
 typical view only, so every figure that passes through them is an estimate.
 
 ``make check-models`` compares the models at SS and FF with flat timing of
-the routed block, per port group, within 2 ps or 2%. In the last run all 56
-figures agreed within 1 ps. The models leave these out, and the accelerator's
+the routed block, per port group, within 2 ps or 2%. On the release build of
+commit 5fea22f all 56 figures agreed within 1 ps. The models leave these out, and the accelerator's
 timing must allow for them:
 
 * The clock-to-output arcs carry no derate, so the accelerator's 5% OCV cell
-  derate must be applied to the ``tru`` cell (``tup_valid`` reads 634.2 ps
-  without it, 665.9 ps with it, against 666.1 ps flat). The setup and hold
-  arcs already hold the derate.
+  derate must be applied to the ``tru`` cell, or its clock-to-output times
+  read about 5% short. The setup and hold arcs already hold the derate.
 * The arcs include the block's own insertion from ``clk``, so the clocks must
   be propagated. With ideal clocks the timer takes the insertion off.
 * No clock uncertainty is in the arcs.
-* An output pin's capacitance includes the wire inside the block (for
-  example 40.6 fF on ``tup_data[313]``).
-* ``rst_n`` and ``presetn`` get a clocked setup arc (-317.5 ps and -106.6 ps
-  at SS) that the block's own constraints do not ask for, since both are
+* An output pin's capacitance includes the wire inside the block.
+* ``rst_n`` and ``presetn`` get a clocked setup arc (-36.0 ps and -80.7 ps
+  at SS on the release build) that the block's own constraints do not ask for, since both are
   synchronized inside.
 * The models are of the functional mode only. ``scan_en`` has no arcs, and
   ``paddr[1:0]`` have none because the register decode ignores them.
@@ -296,8 +294,8 @@ register-file derates from the lane's constraints, because they are read on
 the whole block. Where the block is timed from its Liberty model, the
 reference register lies inside the model, and a budget counts from the mean
 arrival that the header gives for the corner. For example, on the current
-layout the header of ``tru_func.sdc`` gives 397.2 ps at SS, so the row-ID
-inputs may then arrive up to 250 + 397.2 = 647.2 ps after the edge at the
+layout the header of ``tru_func.sdc`` gives 411.2 ps at SS, so the row-ID
+inputs may then arrive up to 250 + 411.2 = 661.2 ps after the edge at the
 ``clk`` pin.
 
 Parasitics

@@ -296,3 +296,43 @@ signal wires.
      - 0
      - 8,346
      - `Top supply grid redesigned, and the lane's supply pins declared in pieces <2026-12-23_top_grid.rst>`_
+   * - lane prefetch flush case, before and after the RTL fix
+     - lane (RTL)
+     - testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Stale next-line flag in the lane's prefetch buffer <2026-12-23_prefetch_flush.rst>`_
+   * - top outputs against the whole block's mean, scratch build of 478ab78's tree
+     - top
+     - final, flat timing
+     - +2.4 (flow), +3.7 (flat)
+     - 0
+     - +6.5 (flow)
+     - 0
+     - 0
+     - 8,319
+     - `Outputs against the whole block's mean, and the return inputs' buffers <2026-12-23_flat_outputs.rst>`_
+   * - CI rehearsal on a fresh clone of 5fea22f, 2,351 s
+     - both
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `CI rehearsal on the release tree <2026-12-23_ci_release.rst>`_
+   * - release build, ``make signoff`` on a clean checkout of 5fea22f, 19:16 UTC: lane SIGNOFF PASS, top SIGNOFF FAIL (drc, clocks)
+     - both
+     - sign-off
+     - lane +21.2, top +5.6
+     - 0
+     - lane +9.4, top +1.4
+     - 0
+     - 0
+     - lane 6,996, top 8,394
+     - `Release 1.0 <../doc/release.rst>`_

@@ -1,30 +1,30 @@
 name,figure,value
 tru,bench_cycles,8647
 tru,bench_tuples_per_kcycle,1000
-tru,cell_area_um2,8277.15
+tru,cell_area_um2,8393.91
 tru,core_area_um2,185185
 tru,die_area_um2,185185
 tru,excepted_endpoints,4064
 tru,exceptions,14
-tru,hold_slack_ns,0.001394
+tru,hold_slack_ns,0.001351
 tru,max_delays_ns,0.714
 tru,period_ns,0.714
-tru,power_mw,1579.62
-tru,setup_slack_ns,-0.002409
-tru,synth_cells,38858
+tru,power_mw,1579.34
+tru,setup_slack_ns,0.005595
+tru,synth_cells,38885
 tru,timed_endpoints,62170
-tru,wire_length_um,707942
+tru,wire_length_um,707673
 tru_lane,bench_cycles,8647
 tru_lane,bench_tuples_per_kcycle,1000
-tru_lane,cell_area_um2,7002.03
+tru_lane,cell_area_um2,6995.78
 tru_lane,core_area_um2,17446.3
 tru_lane,die_area_um2,17815.1
 tru_lane,excepted_endpoints,0
 tru_lane,exceptions,2
-tru_lane,hold_slack_ns,0.010683
+tru_lane,hold_slack_ns,0.009436
 tru_lane,period_ns,0.714
-tru_lane,power_mw,193.817
-tru_lane,setup_slack_ns,0.027258
-tru_lane,synth_cells,39135
+tru_lane,power_mw,193.794
+tru_lane,setup_slack_ns,0.021245
+tru_lane,synth_cells,39133
 tru_lane,timed_endpoints,38106
-tru_lane,wire_length_um,411469
+tru_lane,wire_length_um,406442
