@@ -160,9 +160,11 @@ top must place the block so that the package's bumps fall on these sites.
 
 Each site is one bump on a pad 12 um square, about half the 25 um between a
 VDD and a VSS site. The block's M9 has a bundle of eight 2 um straps under
-each column of sites, and under each site an M9 landing 21.9 um wide and
-12 um high joins the whole bundle. The landings are supply pins of the
-block's abstract, so every site lies on an M9 pin of its own rail. The
+each column of sites, and under each site an M9 landing joins the whole
+bundle: three bars 21.9 um wide and 2 um high, 2 um apart, within the pad,
+since M9 may be at most 2 um wide. The bars are supply pins of the block's
+abstract, and the middle bar runs through the site, so every site lies on an
+M9 pin of its own rail. The
 block's IR drop is analysed from the pads, and its share of the
 drop budget (specification, section Power) starts at the bumps. The drop in
 the package and in the accelerator above the bumps comes on top.

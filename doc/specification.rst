@@ -823,8 +823,8 @@ two bar cuts on a 0.12 um pin.
    * - M9
      - 2.0 um
      - Eight straps at 3.125 um under each site column, 23.9 um a bundle,
-       and a landing 21.9 x 12 um under each site. VDD and VSS bundles
-       alternate every 25 um.
+       and a landing of three bars 21.9 x 2 um, 2 um apart, under each site.
+       VDD and VSS bundles alternate every 25 um.
      - 64%
      - V8 17 x 18 cuts at 0.114 um on each crossing of its rail
    * - M8
@@ -871,7 +871,10 @@ each strap covers its own pin with their inner edges in line. M7 could be
 lane, and the wider pair would block two more M7 tracks. M9 ends on the die
 edges, so that no supply pin of the block lies outside its outline. The
 landing under each bump site joins all eight straps of its bundle, so that
-the pad's current does not have to find the outer four through M8.
+the pad's current does not have to find the outer four through M8. M9 may be
+at most 2 um wide (rule M9.W.5), so the landing is three bars 2 um high and
+2 um apart across the bundle, within the 12 um pad, and not one solid
+rectangle; the middle bar runs through the site.
 
 The grid check ``make top-grid-vias`` counts the V5 cuts on every lane pin
 shape. Each pin piece needs its two cuts, a longer pin two for every 2.16 um,

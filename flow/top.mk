@@ -170,14 +170,15 @@ $(TOP_BUILD)/cts.digest: FORCE $(TOP_BUILD)/6_1_htree.odb
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/cts.digest
 	$(call top_stage,cts)
 
-# Tap arrivals and slack on the routed top, one session a corner
+# Tap arrivals, slack and clock-pin slew on the routed top, one session a
+# corner; TT is read for the clock-pin slew that sign-off judges there
 $(TOP_BUILD)/reports/taps.rpt: $(TOP_BUILD)/7_3_eco.odb flow/top/tap_report.tcl flow/top/clock.tcl
-	@for corner in SS FF; do \
+	@for corner in SS FF TT; do \
 	  TAP_CORNER=$$corner TAP_DB=$(TOP_BUILD)/7_3_eco.odb TAP_SPEF=$(TOP_BUILD)/7_3_eco.spef \
 	  $(TOP_ENV) $(LAYOUT_RUN) flow/top/tap_report.tcl > $(TOP_BUILD)/logs/tap_report_$$corner.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/logs/tap_report_$$corner.log; exit 1; }; \
 	done
-	cat $(TOP_BUILD)/reports/taps_SS.rpt $(TOP_BUILD)/reports/taps_FF.rpt > $@
+	cat $(TOP_BUILD)/reports/taps_SS.rpt $(TOP_BUILD)/reports/taps_FF.rpt $(TOP_BUILD)/reports/taps_TT.rpt > $@
 
 $(TOP_BUILD)/groute.digest: FORCE $(TOP_BUILD)/6_cts.odb
 	$(call top_digest,$(TOP_BUILD)/6_cts.odb flow/top/groute.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_TIMING),slack row $(TOP_SLACK_ROW))
@@ -293,7 +294,7 @@ top-ci:
 	done; \
 	sed -n '/^cell list:/q;p' $(TOP_BUILD)/reports/gds_check.rpt | sed 's/^/  gds: /'; \
 	$(MAKE) --no-print-directory top-taps ROUTE_GATE= || stop taps; \
-	grep -h "^worst setup\|^tap spread\|^Corner\|^top registers" $(TOP_BUILD)/reports/taps.rpt | sed 's/^/  taps: /'; \
+	grep -h "^worst setup\|^tap spread\|^Corner\|^top registers\|^clock pin slew" $(TOP_BUILD)/reports/taps.rpt | sed 's/^/  taps: /'; \
 	wait $$early || { grep "^FAIL\|^SIGNOFF" $(TOP_CI_EARLY); early=; stop early-signoff; }; \
 	grep "^SIGNOFF" $(TOP_CI_EARLY) | sed 's/^/  early: /'; \
 	echo "top-ci: reached $$reached and the GDS in $$(( $$(date +%s) - start )) s, every failure listed in signoff/pending"

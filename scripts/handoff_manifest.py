@@ -23,7 +23,7 @@ FILES = [
     ("tru_shift.sdc", "constraints of the scan shift mode"),
     ("tru_lane_budgets.sdc", "port budgets of the lane partition, functional mode"),
     ("htree/htree.tcl", "script of the clock H-tree"),
-    ("htree/taps.rpt", "tap arrivals of the final top at SS and FF"),
+    ("htree/taps.rpt", "tap arrivals and clock-pin slew of the final top at SS, FF and TT"),
     ("abstract_check.txt", "check of the abstract against the layout, the pin sides and the bump sites"),
     ("budget_check.txt", "check of the lane budgets against the specification's table"),
 ]

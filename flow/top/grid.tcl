@@ -167,24 +167,35 @@ foreach net_name {VDD VSS} {
 puts "M3 ties above the south strip: $removed shapes and vias removed"
 
 # Bump landings
-# Each site gets an M9 landing as tall as its pad, so that the pad's current
-# enters all eight straps of its bundle, and the site lies on a supply pin of
-# its rail for the accelerator. The landing ends on the middle of the outer
-# straps, because edges 1 nm apart from theirs broke the minimum step rule.
+# Each site gets M9 bars across its bundle, within its pad, so that the pad's
+# current enters all eight straps of the bundle, and the site lies on a supply
+# pin of its rail for the accelerator. M9 may be at most 2 um wide (M9.W.5),
+# so the landing is three bars 2 um high with 2 um between them, not one
+# solid rectangle: a bar crossing a 2 um strap leaves no part of M9 wider than
+# 2 um. The middle bar runs through the site itself. The bars end on the
+# middle of the outer straps, because edges 1 nm apart from theirs broke the
+# minimum step rule. Each bar is a pin shape of the rail.
 set m9 [[ord::get_db_tech] findLayer M9]
 set landing_width [expr {7 * $bundle_pitch}]
+set landing_bar 2.0
+set landing_bar_centres {-4.0 0.0 4.0}
 foreach net_name {VDD VSS} {
     set wire [lindex [[$block findNet $net_name] getSWires] 0]
     set pin [lindex [[$block findBTerm $net_name] getBPins] 0]
     foreach site [bump_sites $net_name] {
         lassign $site x y
-        set box [lmap value [list [expr {$x - $landing_width / 2}] [expr {$y - $bump_pad / 2}] \
-                                  [expr {$x + $landing_width / 2}] [expr {$y + $bump_pad / 2}]] {
-            ord::microns_to_dbu $value
-        }]
-        odb::dbSBox_create $wire $m9 {*}$box STRIPE
-        odb::dbBox_create $pin $m9 {*}$box
+        foreach centre $landing_bar_centres {
+            set box [lmap value [list [expr {$x - $landing_width / 2}] [expr {$y + $centre - $landing_bar / 2}] \
+                                      [expr {$x + $landing_width / 2}] [expr {$y + $centre + $landing_bar / 2}]] {
+                ord::microns_to_dbu $value
+            }]
+            odb::dbSBox_create $wire $m9 {*}$box STRIPE
+            odb::dbBox_create $pin $m9 {*}$box
+        }
     }
+}
+if {[expr {abs([lindex $landing_bar_centres end]) + $landing_bar / 2}] > [expr {$bump_pad / 2}]} {
+    error "bump landing bars reach past the pad"
 }
 
 # Connectivity

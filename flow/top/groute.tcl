@@ -78,8 +78,13 @@ detailed_placement
 # edges over by one track near the APB pins, which a full run clears. The
 # router keeps the markers of an earlier route and writes them into the next
 # route's report, so they are dropped first.
+# If the full runs still leave an edge over, M2's reserve for pin access is
+# cut from 0.25 to 0.2 for two more: the south relays' leaf buffers left one
+# M2 edge at the north edge over by a track (148 x 303 um), which 200
+# iterations at 0.25 did not clear and one run at 0.2 did.
 set overflow 0
-foreach iterations {50 100} {
+foreach {reserve iterations} {0.25 50 0.25 100 0.2 50 0.2 100} {
+    set_global_routing_layer_adjustment M2 $reserve
     set category [$block findMarkerCategory "Global route"]
     if {$category ne "NULL"} {
         odb::dbMarkerCategory_destroy $category
@@ -95,6 +100,7 @@ foreach iterations {50 100} {
     }
     if {!$overflow} break
 }
+puts "global routing: M2 reserve $reserve at the last run"
 
 # Antennas on the global routes
 # The kit's technology LEF holds no antenna rules, so the check is expected

@@ -13,6 +13,8 @@ set die [$block getDieArea]
 set tree_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set tree_width [$tree_master getWidth]
 set relay_master [$db findMaster BUFx24_ASAP7_75t_L]
+# Most flops that a south relay drives without leaf buffers (see the taps below)
+set relay_flops 64
 
 # Lane clock pins by query, west to east
 set lane_pins {}
@@ -192,7 +194,34 @@ dict for {index strips} $top_roots {
             set relay [place_tree_buffer top_clock_relay_$index $relay_master [lindex $level3 $index] $south_row]
             [$block findGroup south_strip] addInst $relay
             lappend tree_nets [connect_net top_clock_south_$index $buffer [list [$relay findITerm A]]]
-            lappend top_nets [connect_net top_clock_relay_$index $relay $loads]
+            # A relay drives its flops along the 5.5 um strip, so its net is
+            # long and thin. At 90 flops over 75 um (relay 3) the far flops'
+            # clock slew at TT read 64.5 ps in sign-off against its 60 ps,
+            # while relays of 57 and 70 flops passed. A relay with more than
+            # relay_flops flops therefore drives leaf buffers, each over a run
+            # of at most relay_flops flops from west to east, placed at the
+            # run's middle; the tree's delay cells make up the extra stage.
+            if {[llength $loads] > $relay_flops} {
+                set runs [expr {([llength $loads] + $relay_flops - 1) / $relay_flops}]
+                set by_x [lsort -integer -index 0 [lmap load $loads {
+                    list [lindex [[$load getInst] getLocation] 0] $load
+                }]]
+                set size [expr {([llength $by_x] + $runs - 1) / $runs}]
+                set leaves {}
+                for {set run 0} {$run < $runs} {incr run} {
+                    set part [lrange $by_x [expr {$run * $size}] [expr {($run + 1) * $size - 1}]]
+                    set xs [lmap entry $part { lindex $entry 0 }]
+                    set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+                    set leaf [place_tree_buffer top_clock_relay_${index}_leaf_$run $tree_master $middle $south_row]
+                    [$block findGroup south_strip] addInst $leaf
+                    lappend top_nets [connect_net top_clock_relay_${index}_leaf_$run $leaf [lmap entry $part { lindex $entry 1 }]]
+                    lappend leaves [$leaf findITerm A]
+                    puts "relay $index leaf $run: [llength $part] flops at x [ord::dbu_to_microns $middle] um"
+                }
+                lappend top_nets [connect_net top_clock_relay_$index $relay $leaves]
+            } else {
+                lappend top_nets [connect_net top_clock_relay_$index $relay $loads]
+            }
         } else {
             lappend top_nets [connect_net top_clock_${strip}_$index $buffer $loads]
         }

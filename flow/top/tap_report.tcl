@@ -2,6 +2,7 @@
 
 source flow/top/views.tcl
 source flow/top/clock.tcl
+source flow/common/checks.tcl
 set corner $::env(TAP_CORNER)
 set lane_views [lane_libs $corner]
 read_asap7_libs $corner $lane_views
@@ -107,7 +108,32 @@ lassign [stats [dict get $by_clock pclk]] first mean last
 puts $report [format "pclk insertion: first %.1f, mean %.1f, last %.1f, skew %.1f (%d flops)" \
     $first $mean $last [expr {$last - $first}] [llength [dict get $by_clock pclk]]]
 
+# Clock-pin slew of the top's registers
+# Sign-off holds every clock pin to 60 ps at TT (ASAP7). Its extraction reads
+# long wires slower than ours, so the flow holds TT to clock_slew_limit, 5 ps
+# less; the other corners are only reported.
+set clock_slew_limit 55.0
+set slews {}
+foreach clock {clk pclk} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "tru_lane"} continue
+        lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+    }
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set over [llength [lmap entry $slews { expr {[lindex $entry 0] > $clock_slew_limit ? 1 : [continue]} }]]
+lassign [lindex $slews 0] worst_slew worst_pin
+puts $report ""
+puts $report [format "clock pin slew: worst %.1f ps at %s; %d of %d pins over %.0f ps" \
+    $worst_slew $worst_pin $over [llength $slews] $clock_slew_limit]
+
 # Worst slack at this corner
 puts $report ""
 puts $report [format "worst setup slack %.1f ps, worst hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 close $report
+
+# TT clock slew is judged; a miss passes only while signoff/pending holds a
+# tru:clocks row.
+if {$corner eq "TT" && $over && [pending_reason tru clocks] eq ""} {
+    error [format "clock pin slew at TT %.1f ps at %s, %d pins over the flow's %.0f ps" $worst_slew $worst_pin $over $clock_slew_limit]
+}
