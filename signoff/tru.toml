@@ -2,6 +2,11 @@
 # The supply feed points at the bump sites come from scripts/bump_sources.tcl (make top-bumps).
 include = ["signoff/tru.limits.toml", "signoff/tru_bumps.toml"]
 design = "design.json"
+# Every time-out of the sign-off tools at the top is multiplied by this. The
+# clock audit of one mode and corner reads all 11,438 clock pins of the top
+# and ran past 60 minutes (the default of 3) on the build of commit 84d34be,
+# when the machine also ran the lane's sign-off and the top's flow.
+patience = 6
 
 [vars]
 lane = "build/lane"
