@@ -1,5 +1,68 @@
-Bonette-TRU release 1.0
-=======================
+Bonette-TRU releases
+====================
+
+Release 1.1
+-----------
+
+Version 1.1 is the design, flow and checks of commit d74564f. It differs from version 1.0 only in the top's
+layout flow and sign-off configuration; the RTL, testbench, constraints and the lane are unchanged:
+
+- The M9 bump landings are drawn as three bars 2 um high and 2 um apart under each pad, since M9 may be at
+  most 2 um wide (rule M9.W.5). Version 1.0 drew each as one solid 21.9 x 12 um rectangle and broke the rule
+  107 times.
+- South-strip clock relays with more than 64 flops drive leaf buffers. Relay 3 drove 90 flops along the strip,
+  and its far flops read 64.5 ps of clock slew at TT in sign-off against 60 ps. The flow's taps stage now reads
+  TT as well and fails above 55 ps.
+- Global routing cuts M2's reserve for pin access from 0.25 to 0.2 only if the full passes still overflow.
+- The top's sign-off configuration sets patience 6, since its clock audit ran past the default 60 minutes.
+
+The record is ``runs/2026-12-23_top_landings_slew.rst``.
+
+Verdicts of version 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff`` run on a clean checkout, started 23:46 UTC on 2026-12-23, gave the verdicts below. The
+checkout was of commit c8185da. Before the top's sign-off run began (01:12 UTC), it was moved to d74564f, which
+changes only ``patience`` in ``signoff/tru.toml``. No step of the flows reads that file, and the make stages
+compare their inputs by content, so the layouts are those of d74564f.
+
+=========  ==================  ===================================================================
+level      verdict             figures
+=========  ==================  ===================================================================
+tru_lane   SIGNOFF PASS        28 checks passed; setup +21.2 ps, hold +9.4 ps, IR drop 0.74%,
+                               193.8 mW, 39,133 cells
+tru        SIGNOFF PASS        29 checks passed; setup +5.8 ps, hold +1.6 ps, IR drop 1.44% VDD and
+                               1.66% VSS from the bump sites, clock slew 40.1 ps, 1.58 W,
+                               38,885 cells
+=========  ==================  ===================================================================
+
+The whole run took 13,248 s and ended ``signoff: 11 passed, 0 failed``. The top's sign-off run took 8,081 s,
+most of it in the clock audit at SS (from 01:40 to about 03:28 UTC), within the 120 minutes that patience 6
+allows.
+
+The project's own checks in the same run passed: scan flush of both levels, the four-state check after reset,
+flat timing across both levels (204 of 204 figures; setup +9.4 ps at SS, hold +6.0 ps at FF; tap spread 7.4 ps
+at SS; insertion at most 461.8 ps; skew 38.5 ps), the target checks (hold buffers 5.62% of the top, 4.46% of the
+block; SLVT 16.08% of the top) and the floorplan checks. CI passed on a fresh clone of d74564f with an empty
+home folder: 25 passed, 0 failed, in 3,949 s. ``make handoff`` and its model checks were not run again on this
+build, so the hand-off figures of the integration notes (insertion delays, the SDC header) are those of the
+version 1.0 build. Flat timing of this build reads insertion at most 461.8 ps at SS, against 467.9 ps in 1.0.
+
+Open items of version 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Nothing of the sign-off command is open: ``signoff/pending`` is empty.
+- Thin margins: the top's hold +1.6 ps in sign-off (+4.8 ps in the flow, +6.0 ps in flat timing at FF), and
+  its clock audit, which took about 108 of its 120 minutes.
+- The top's registers arrive 8.8 ps later than the lanes' at SS (taps report of this build).
+- Mutant survivors that are argued but neither killed nor proved, listed in the mutant records under ``runs/``.
+- The lane's prefetch fix rests on an argument and on simulation at M = 3, not on a proof.
+- Every figure through the register files rests on their typical-only model and is an estimate.
+- The sign-off command does not cover scan shift, DRC windows that its deck does not sample, or LVS below the
+  metal.
+
+Release 1.0
+-----------
 
 Version 1.0 of Bonette-TRU is the design, flow and checks of commit 5fea22f. The commit tagged ``v1.0`` adds
 to it only this note, the records of the release runs and refreshed figures in the README and the integration
@@ -7,7 +70,7 @@ notes. The block is the tuple reconstruction unit in ASAP7 at 1.4 GHz: eight pla
 partition ``tru_lane`` under the top ``tru``, with 128 register-file macros, built from the RTL to a merged GDS.
 
 Contents
---------
+~~~~~~~~
 
 - RTL of both levels with ``ROWS_PER_CYCLE`` = 3, frozen at commit 5d3493e with two later fixes, each from a
   failing test: the top's counts on a stray return (commit f421fd3) and the lane's prefetch next-line flag
@@ -20,7 +83,7 @@ Contents
   report. ``doc/integration.rst`` tells the integrator how to place, connect and time the block.
 
 Verdicts
---------
+~~~~~~~~
 
 One ``make signoff`` run on a clean checkout of commit 5fea22f, started 19:16 UTC on 2026-12-23, gave:
 
@@ -42,7 +105,7 @@ and the floorplan checks. ``make handoff`` on the same build passed its abstract
 allow. CI passed on a fresh clone of the same commit with an empty home folder in 2,351 s.
 
 Open items
-----------
+~~~~~~~~~~
 
 - The top's DRC, listed in ``signoff/pending``: rule M9.W.5 (M9 at most 2 um wide) fails 107 times at the M9
   bump landings, each drawn as one 21.9 x 12 um rectangle over its bundle of straps. The fix is to draw each

@@ -336,3 +336,33 @@ signal wires.
      - 0
      - lane 6,996, top 8,394
      - `Release 1.0 <../doc/release.rst>`_
+   * - top with the M9 landings as bars and leaf buffers on the large south relays, flow of 84d34be, 22:45 UTC
+     - top
+     - final; sign-off slack, ir, drc
+     - +5.4 (flow), +5.8 (sign-off)
+     - 0
+     - +4.8 (flow), +1.6 (sign-off)
+     - 0
+     - 0
+     - 8,324
+     - `M9 bump landings and clock slew at TT <2026-12-23_top_landings_slew.rst>`_
+   * - CI rehearsal on a fresh clone of d74564f, 3,949 s
+     - both
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `CI rehearsal on the tree of release 1.1 <2026-12-24_ci_release_1_1.rst>`_
+   * - release 1.1 build, ``make signoff`` on a clean checkout, 23:46 UTC: lane and top SIGNOFF PASS
+     - both
+     - sign-off
+     - lane +21.2, top +5.8
+     - 0
+     - lane +9.4, top +1.6
+     - 0
+     - 0
+     - lane 6,996, top 8,324
+     - `Release 1.1 <../doc/release.rst>`_
