@@ -68,7 +68,8 @@ inside the block.
 
 The insertion from the ``clk`` pin to the flops and register-file clock pins,
 measured on the routed block with extracted wires and no driving cell at the
-pin (``make handoff`` on the release build of commit 5fea22f, files ``insertion_*.txt``):
+pin (``make handoff`` on a clean rebuild of commit 8f0992d, whose layouts are those of release 1.1, files
+``insertion_*.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -79,17 +80,17 @@ pin (``make handoff`` on the release build of commit 5fea22f, files ``insertion_
      - Least
      - Most
    * - SS
-     - 413.8 ps
-     - 399.8 ps
-     - 440.2 ps
+     - 410.6 ps
+     - 395.8 ps
+     - 434.3 ps
    * - TT
-     - 325.2 ps
-     - 313.3 ps
-     - 342.5 ps
+     - 322.7 ps
+     - 310.1 ps
+     - 338.9 ps
    * - FF
-     - 277.2 ps
-     - 265.0 ps
-     - 296.9 ps
+     - 275.0 ps
+     - 263.2 ps
+     - 293.9 ps
 
 The accelerator's tree should deliver its edge at the ``clk`` pin that much
 earlier than at the scan engine's and join unit's registers, using the mean.
@@ -257,7 +258,7 @@ The models carry the clock insertion of ``clk`` and ``pclk`` as clock tree
 path arcs, and the insertion reports give the same measurement over the
 registers, for example::
 
-   clock insertion SS: mean 413.8 ps, min 399.8 ps, max 440.2 ps over 79387 clock pins (flops and register files)
+   clock insertion SS: mean 410.6 ps, min 395.8 ps, max 434.3 ps over 79387 clock pins (flops and register files)
 
 The accelerator's tree should balance against the mean. The models leave out
 the exceptions given with ``-to`` or ``-through``, which are the bounds on
@@ -266,8 +267,8 @@ can read tighter than the block's own timing. The register files have a
 typical view only, so every figure that passes through them is an estimate.
 
 ``make check-models`` compares the models at SS and FF with flat timing of
-the routed block, per port group, within 2 ps or 2%. On the release build of
-commit 5fea22f all 56 figures agreed within 1 ps. The models leave these out, and the accelerator's
+the routed block, per port group, within 2 ps or 2%. On the rebuild of release
+1.1 all 56 figures agreed within 1.0 ps. The models leave these out, and the accelerator's
 timing must allow for them:
 
 * The clock-to-output arcs carry no derate, so the accelerator's 5% OCV cell
@@ -277,8 +278,8 @@ timing must allow for them:
   be propagated. With ideal clocks the timer takes the insertion off.
 * No clock uncertainty is in the arcs.
 * An output pin's capacitance includes the wire inside the block.
-* ``rst_n`` and ``presetn`` get a clocked setup arc (-36.0 ps and -80.7 ps
-  at SS on the release build) that the block's own constraints do not ask for, since both are
+* ``rst_n`` and ``presetn`` get a clocked setup arc (-50.0 ps and -80.2 ps
+  at SS on the rebuild of release 1.1) that the block's own constraints do not ask for, since both are
   synchronized inside.
 * The models are of the functional mode only. ``scan_en`` has no arcs, and
   ``paddr[1:0]`` have none because the register decode ignores them.
@@ -296,8 +297,8 @@ register-file derates from the lane's constraints, because they are read on
 the whole block. Where the block is timed from its Liberty model, the
 reference register lies inside the model, and a budget counts from the mean
 arrival that the header gives for the corner. For example, on the current
-layout the header of ``tru_func.sdc`` gives 411.2 ps at SS, so the row-ID
-inputs may then arrive up to 250 + 411.2 = 661.2 ps after the edge at the
+layout the header of ``tru_func.sdc`` gives 408.0 ps at SS, so the row-ID
+inputs may then arrive up to 250 + 408.0 = 658.0 ps after the edge at the
 ``clk`` pin.
 
 Parasitics

@@ -44,9 +44,22 @@ The project's own checks in the same run passed: scan flush of both levels, the 
 flat timing across both levels (204 of 204 figures; setup +9.4 ps at SS, hold +6.0 ps at FF; tap spread 7.4 ps
 at SS; insertion at most 461.8 ps; skew 38.5 ps), the target checks (hold buffers 5.62% of the top, 4.46% of the
 block; SLVT 16.08% of the top) and the floorplan checks. CI passed on a fresh clone of d74564f with an empty
-home folder: 25 passed, 0 failed, in 3,949 s. ``make handoff`` and its model checks were not run again on this
-build, so the hand-off figures of the integration notes (insertion delays, the SDC header) are those of the
-version 1.0 build. Flat timing of this build reads insertion at most 461.8 ps at SS, against 467.9 ps in 1.0.
+home folder: 25 passed, 0 failed, in 3,949 s. Flat timing of this build reads insertion at most 461.8 ps at SS,
+against 467.9 ps in 1.0.
+
+Hand-off views of version 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release build did not run ``make handoff``. Its views were built afterwards from a clean checkout of commit
+8f0992d, which adds to 1.1 only the locked limits' power workload (a key that no flow step reads), with
+``make lane-ci top-ci handoff check-models check-four-copies`` at the pinned four threads. The final DEF,
+netlist and SPEF of both levels, the lane's timing views and abstract, and the top's tap report are byte for
+byte those of the release build. The two GDS files differ only in the dates that the GDS writers put into the
+library and structure headers, and equal each other with those dates set to zero. The views are therefore those
+of the layouts that the 1.1 sign-off judged. On them ``make handoff`` passed its abstract check (10 of 10) and
+budget check, ``make check-models`` compared 56 figures with flat timing, all within 1.0 ps, and
+``make check-four-copies`` placed and linked four copies in R0. The integration notes' insertion delays, model
+figures and SDC header are this rebuild's. The record is ``runs/2026-12-24_handoff_1_1.rst``.
 
 Open items of version 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -64,8 +77,8 @@ Open items of version 1.1
 Release 1.0
 -----------
 
-Version 1.0 of Bonette-TRU is the design, flow and checks of commit 5fea22f. The commit tagged ``v1.0`` adds
-to it only this note, the records of the release runs and refreshed figures in the README and the integration
+Version 1.0 of Bonette-TRU is the design, flow and checks of commit 5fea22f. Commit ca87701 adds to it only
+this note, the records of the release runs and refreshed figures in the README and the integration
 notes. The block is the tuple reconstruction unit in ASAP7 at 1.4 GHz: eight placed copies of the lane
 partition ``tru_lane`` under the top ``tru``, with 128 register-file macros, built from the RTL to a merged GDS.
 

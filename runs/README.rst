@@ -366,3 +366,13 @@ signal wires.
      - 0
      - lane 6,996, top 8,324
      - `Release 1.1 <../doc/release.rst>`_
+   * - release 1.1 hand-off rebuild, clean checkout of 8f0992d, 06:41 UTC: layouts equal the release build's
+     - both
+     - final, hand-off views
+     - lane +21.2, top +5.8 (release build's sign-off)
+     - 0
+     - n/a
+     - 0
+     - 0
+     - lane 6,996, top 8,324
+     - `Hand-off views of release 1.1 <2026-12-24_handoff_1_1.rst>`_
