@@ -36,3 +36,7 @@ GRID_DROP_RUN = $(GRID_DROP) -exit -no_init -no_splash -threads $(THREADS)
 GDS_MERGE   ?= klayout -zz
 PICTURE     ?= openroad
 PICTURE_RUN = $(PICTURE) -exit -no_init -no_splash -threads $(THREADS)
+
+# The layout tool opens each file that it writes with a banner line of its own. The hand-off views
+# carry the project's header in its place, so the line is taken out.
+VIEW_UNBANNER = sed -i -e '1{/^\# generated-by: /d;/^\/\* generated-by: .*\*\/$$/d}'
