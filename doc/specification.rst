@@ -444,8 +444,8 @@ Floorplan
 =========
 
 The outline is a 2:1 rectangle with the long side south. The die is
-608.58 x 304.29 um, from the first placement of the top with the lane
-outline below.
+606.96 x 303.48 um, from the first placement of the top with the lane
+outline below and the die height rule of the section Die size.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +455,7 @@ outline below.
      - Size
      - Contents
    * - North strip
-     - Full width, 20.178 um tall
+     - Full width, 19.368 um tall
      - Row-ID admission at the west end, APB and clock entry in the middle,
        retire and request arbitration in the middle, the retire pipeline
        along the strip, output FIFO and tuple register at the east end
@@ -467,10 +467,10 @@ outline below.
      - Full width, 5.472 um tall (19 rows)
      - Port buffers of the memory interface and the request skid buffer
    * - Channels
-     - 10.656 um between lanes
+     - 10.512 um between lanes
      - Top routing and power only
    * - Side margins
-     - 11.232 um west, 11.268 um east
+     - 10.944 um west and east
      - Top routing and power only
 
 Lane size
@@ -511,10 +511,22 @@ Die size
 --------
 
 The die height is the south strip, the lane and the north strip,
-5.472 + 278.64 + 20.178 = 304.29 um, and the 2:1 outline makes it 608.58 um
-wide. Eight lanes take 511.488 um of that. The remaining 97.092 um give
-seven channels of 10.656 um and the two side margins. Lanes sit on a
+5.472 + 278.64 + 19.368 = 303.48 um, and the 2:1 outline makes it 606.96 um
+wide. Eight lanes take 511.488 um of that. The remaining 95.472 um give
+seven channels of 10.512 um and the two side margins. Lanes sit on a
 0.144 um grid, and the west margin is rounded down to it.
+
+The height is a whole number of 0.27 um rows, and that number is 4 more
+than a multiple of 8 (1,124 rows). The height is then 24 nm more than a
+multiple of the 48 nm M4 pitch, which is twice the 12 nm offset of the M4
+tracks, so mirroring the block about its horizontal centre line maps every
+M4 track onto another. A copy placed in MX therefore keeps its M4 pins on
+the tracks (integration notes, section Outline and pins). The north strip
+must be at least 19 um tall, so the smallest such height is 1,124 rows.
+The next one, 1,132 rows, would give a die of 186,832 um\ :sup:`2`, over
+the 185,200 um\ :sup:`2` of the sign-off limits. The earlier die of
+1,127 rows (608.58 x 304.29 um) mapped neither the M4 nor the M6 tracks
+onto themselves.
 
 Each lane sits directly above its own return pins, so no 512-bit return bus
 crosses another lane. The request channel's pins are in the middle of the
@@ -547,8 +559,14 @@ The block has 5,223 pins. Every top-level port meets a buffer in the top
 before any lane pin. The south edge is the crowded one. A lane's 521 return
 pins share its 63.936 um, one every 123 nm, so they alternate between M5 and
 M7 to keep two tracks between pins on each layer. The row-ID and tuple pins
-run down the west and east edges from the north corners on M4 and M6. ``clk``
-enters on M7 in the middle of the north edge, at the root of the H-tree.
+run down the west and east edges from 1 um below the north corners, on M4
+only, one on every second track (96 nm). The tuple pins reach 50.2 um down
+the east edge and the row-ID pins 31.3 um down the west edge. M4 and M6 on
+one edge could not both stay on their tracks in a mirrored copy, because
+M4's tracks map onto themselves only where the height less 24 nm is a
+multiple of 48 nm and M6's only where the height less 32 nm is a multiple of
+64 nm, and no height meets both. ``clk`` enters on M7 in the middle of the
+north edge, at the root of the H-tree.
 
 Lane port budgets
 =================

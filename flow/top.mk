@@ -50,7 +50,7 @@ define top_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(TOP_BUILD)/logs/times.txt
 endef
 
-.PHONY: top-picture top-synth top-floorplan top-pins top-grid top-bumps top-grid-drop top-grid-vias top-grid-checks-bad-input top-place top-htree top-cts top-taps top-groute top-route top-eco top-final top-early top-ci FORCE
+.PHONY: top-edges top-picture top-synth top-floorplan top-pins top-grid top-bumps top-grid-drop top-grid-vias top-grid-checks-bad-input top-place top-htree top-cts top-taps top-groute top-route top-eco top-final top-early top-ci FORCE
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -64,6 +64,13 @@ top-groute: $(TOP_BUILD)/7_1_groute.odb
 top-route: $(TOP_BUILD)/7_route.odb
 top-eco: $(TOP_BUILD)/7_3_eco.odb
 top-final: $(TOP_BUILD)/6_final.gds
+
+# Worst slack of the row-ID inputs and tuple outputs on the final top, at SS and FF
+top-edges:
+	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
+	$(TOP_ENV) EDGE_REPORT=$(TOP_BUILD)/reports/edges.rpt $(LAYOUT_RUN) flow/top/edge_report.tcl \
+	  > $(TOP_BUILD)/logs/edges.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/edges.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/edges.rpt
 
 # Synthesis
 

@@ -89,7 +89,7 @@ EOF
 
 # An outline one row taller than the die
 doctor outline <<'EOF' &&
-text = re.sub(r"SIZE 608.58 BY 304.29", "SIZE 608.58 BY 306.45", text)
+text = re.sub(r"SIZE (\S+) BY (\S+) ;", lambda size: f"SIZE {size.group(1)} BY {float(size.group(2)) + 0.27:.2f} ;", text, count=1)
 EOF
   expect outline '^FAIL outline .*SIZE' abstract "$scratch/outline.lef" --bumps "$sites"
 

@@ -2,10 +2,10 @@
 
 # Each rail has a site every 50 um in both directions, and the VSS sites lie
 # 25 um east of the VDD sites. The first VDD site is placed so that the pattern
-# is centred on the 608.58 x 304.29 um die: 12 columns and 6 rows a rail.
+# is centred on the 606.96 x 303.48 um die: 12 columns and 6 rows a rail.
 set bump_pitch 50.0
 set bump_vss_shift 25.0
-set bump_origin {16.79 27.145}
+set bump_origin {15.98 26.74}
 set bump_columns 12
 set bump_rows 6
 

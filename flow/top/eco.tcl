@@ -118,6 +118,47 @@ repair_timing -hold -hold_margin 3 -setup_margin $setup_margin
 set_case_analysis 0 [get_ports scan_en]
 set_opt_config -area_per_period 20
 repair_timing -setup -setup_margin $setup_margin
+
+# Paths under the margin in SLVT
+# Setup repair never changes a cell's threshold, and on the 606.96 um die it
+# left u_req_skid.second[32] at -2.0 ps behind a 23-way fan-out of
+# mreq_ready (39 ps of setup in its RVT flop), while rerouting put the long
+# read wires of u_out_fifo.tup_data[78] 3.6 ps short. In the last round the
+# RVT and LVT cells and flops on each path still under the margin take the
+# SLVT flavour of their footprint, unless hold through the cell then keeps
+# less than 5 ps, and place and wires stay.
+if {$::env(ECO_LAST)} {
+    set faster_cells [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin] {
+        foreach point [get_property $path points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell eq ""} continue
+            set name [get_full_name $cell]
+            if {[dict exists $faster_cells $name]} continue
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+            if {[string match hold* $name] || [string match top_clock_* $name]} continue
+            if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> footprint]} continue
+            set faster [[ord::get_db] findMaster ${footprint}_ASAP7_75t_SL]
+            if {$faster eq "NULL"} continue
+            set slower [$inst getMaster]
+            $inst swapMaster $faster
+            set hold_room 1
+            foreach cell_pin [get_pins -of_objects $cell] {
+                set slack [get_property $cell_pin slack_min]
+                if {$slack ne "" && $slack ne "INF" && $slack < 5.0} {
+                    set hold_room 0
+                }
+            }
+            if {!$hold_room} {
+                $inst swapMaster $slower
+                continue
+            }
+            dict set faster_cells $name 1
+        }
+    }
+    puts "cells made SLVT on paths under the margin: [dict size $faster_cells]"
+}
 hold_crossings_high
 join_south_strip
 detailed_placement

@@ -27,7 +27,7 @@ proc snap_down {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }
 # Strips, channels and die
 set channel_least 4.0
 set south_rows 19
-set north_least 20.0
+set north_least 19.0
 
 # One row more than the strip keeps: the row next to the lane is cut, because
 # its rail could take no via up beside the lane's obstructions.
@@ -36,10 +36,14 @@ set lane_top [expr {$lane_y + $lane_height}]
 
 # The outline is exactly 2:1, so its height is counted in rows and its width in
 # pairs of rows (ten sites a row). It is the least that holds the lanes with
-# their channels and margins, and the north strip.
+# their channels and margins, and the north strip, in a number of rows that is
+# 4 more than a multiple of 8. The height is then 24 nm more than a multiple of
+# the 48 nm M4 pitch, so that a copy mirrored about the x axis keeps its M4
+# pins on M4 tracks.
 set least_width [expr {8 * $lane_width + 9 * $channel_least}]
 set least_height [expr {$lane_top + $north_least}]
 set die_rows [expr {max(int(ceil($least_width / 0.54 - 1e-9)), int(ceil($least_height / $row_height - 1e-9)))}]
+set die_rows [expr {$die_rows + (12 - $die_rows % 8) % 8}]
 set die_height [expr {$die_rows * $row_height}]
 set die_width [expr {2 * $die_height}]
 
@@ -64,6 +68,13 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height]
 source $platform/openRoad/make_tracks.tcl
+
+# The mirror about the x axis maps the M4 tracks onto themselves
+set m4 [[ord::get_db_tech] findLayer M4]
+lassign [[[ord::get_db_block] findTrackGrid $m4] getGridPatternY 0] m4_origin m4_count m4_step
+if {([ord::microns_to_dbu $die_height] - 2 * $m4_origin) % $m4_step} {
+    error "a die height of $die_height um does not map the M4 tracks onto themselves under MX"
+}
 
 # Lanes, all R0
 set x $west_margin

@@ -13,6 +13,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 set block [ord::get_db_block]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+
+# The sites must be centred on the die, so that a copy mirrored about the x
+# axis puts each site of a rail on a site of the same rail.
+set sites [bump_sites VSS]
+set site_centre_x [expr {([lindex $bump_origin 0] + [lindex $sites end 0]) / 2}]
+set site_centre_y [expr {([lindex $sites 0 1] + [lindex $sites end 1]) / 2}]
+if {abs($site_centre_x - $die_width / 2) > 0.0005 || abs($site_centre_y - $die_height / 2) > 0.0005} {
+    error [format "bump sites centred at (%.4f, %.4f), the die at (%.4f, %.4f)" \
+        $site_centre_x $site_centre_y [expr {$die_width / 2}] [expr {$die_height / 2}]]
+}
 
 # Die grid, with the supply pins on M9. Strap offsets are centre lines.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
@@ -31,7 +43,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offse
 # the cells at the ends of the rows.
 add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 2.61 -pitch 5.4 -offset 4.5
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.6 -number_of_straps 1
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 607.8 -number_of_straps 1
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset [expr {$die_width - 0.78}] -number_of_straps 1
 
 # Strip straps: one M6 pair in the 5.5 um south strip and two in the 20 um
 # north strip, whose own routing takes most of its M6.

@@ -93,13 +93,16 @@ if {$request_start < [lindex $lane_x 3] + $lane_width - $column_inset + $request
 place_pin_row [get_ports $request] south {M5 M7} $request_start $request_step
 
 # Row-ID input, west edge, from the north corner down
-set edge_step 0.08
+# The side pins use M4 alone, on every second track. M4 and M6 tracks can't
+# both map onto themselves when the block is mirrored about the x axis, and
+# the die height is chosen so that M4's do.
+set edge_step 0.096
 place_pin_row [concat [get_ports {rid_valid rid_ready}] [get_ports [port_names rid_count*]] [get_ports [port_names rid_row*]]] \
-    west {M4 M6} [expr {$die_height - 1.0}] $edge_step
+    west {M4} [expr {$die_height - 1.0}] $edge_step
 
 # Tuple output, east edge, from the north corner down
 place_pin_row [concat [get_ports {tup_valid tup_ready}] [get_ports [port_names tup_slot*]] [get_ports [port_names tup_data*]]] \
-    east {M4 M6} [expr {$die_height - 1.0}] $edge_step
+    east {M4} [expr {$die_height - 1.0}] $edge_step
 
 # Clock in the middle of the north edge, where the H-tree root sits
 set clock_x [expr {$die_width / 2}]
