@@ -13,19 +13,62 @@ sees one block with one abstract.
 Outline and pins
 ================
 
-The outline is 608.58 x 304.29 um, a 2:1 rectangle with the long side south,
+The outline is 606.96 x 303.48 um, a 2:1 rectangle with the long side south,
 derived in the specification, section Floorplan. The block routes signals up
 to M7 and uses M8 and M9 for its power grid, so the abstract blocks every
 layer over its outline.
 
-Each copy must be placed in R0, with its origin on a 0.192 um grid (the
-common step of the M4 to M7 tracks), so that every pin lies on a routing
-track. A mirrored copy can't keep its pins on the tracks: the vertical pins
-use both M5 (48 nm pitch) and M7 (64 nm pitch), and the mirror axes that map
-those two track grids onto themselves differ by 16 nm. ``make
-check-four-copies`` places four copies in R0 from the abstract and the timing
-models and finds all 5,223 pins of each on track and every copy linked, and
-shows a mirrored copy failing with 4,374 pins off track.
+The accelerator places four copies, one per HBM3 stack, and its stacks sit on
+two opposite sides of the die. A copy may therefore face south or north:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 22 44
+
+   * - Orientation
+     - Memory edge
+     - ``clk``, APB, resets and scan
+     - Reason
+   * - R0
+     - South
+     - North
+     - The block as it is drawn
+   * - MX
+     - North
+     - South
+     - Mirrored about the horizontal centre line, for a stack on the north
+       side. Row-ID pins stay on the west edge and tuple pins on the east
+       edge, now near the south corners, and the return columns keep their
+       west-to-east order.
+
+Other orientations are not allowed. Mirrored about the vertical centre line
+(MY and R180), the VDD bump sites would fall on VSS sites and the vertical
+pins off their tracks, and the turned orientations put the 4,216 memory pins
+on a short side.
+
+Every pin lies on a routing track of its layer when a copy's origin, the
+lower-left corner of its placed outline, lies on a 0.192 um grid in x (the
+common step of the M5 and M7 tracks of the north and south pins) and a
+0.048 um grid in y (the M4 step of the west and east pins), in either
+orientation. This holds in MX because the west and east pins are all on M4,
+and the die height less twice the 12 nm M4 track offset is a whole number of
+M4 pitches, so the mirror maps each M4 track onto another. For the bump sites
+of every copy to fall on the package's 50 um site grid as well, copies must
+lie a multiple of 600 um apart in x (the common step of 50 um and 0.192 um)
+and a multiple of 150 um apart in y (of 50 um and 0.048 um), whatever their
+orientations. A mirrored copy moves the clock pin, APB, resets and scan
+chains to its south edge, so the accelerator's clock and configuration
+wiring reaches those copies from the die's centre side, and their memory
+return columns face the north stack.
+
+``make check-four-copies`` places two copies in R0 and two in MX from the
+abstract, the timing models and this section, 1,200 um apart in x and 450 um
+in y. For each orientation it checks that every pin lies on its track, that
+every bump site of each rail lies on that rail's site grid, which the first
+copy fixes, and that the timer links every copy and times every pin with an
+arc. It fails on a copy half a track off its place, in R0 and in MX, on a
+copy in MY, on an abstract with one pin moved by half a track and on a model
+of another cell (``make check-four-copies-bad-input``).
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +94,9 @@ The block has 5,223 pins. Column c's 521 return pins lie under lane c,
 counted from the west, alternating between M5 and M7, so the memory
 controller's eight return channels should arrive in that order. The 48
 request pins sit in the middle of the south edge. The row-ID and tuple pins
-run down the west and east edges from the north corners on M4 and M6, and
-``clk`` enters on M7 in the middle of the north edge. The port budgets and
+run down the west and east edges from 1 um below the north corners on M4,
+one on every second track (96 nm), and ``clk`` enters on M7 in the middle of
+the north edge. The port budgets and
 the meaning of each port are in the interface specification, section
 Top-level ports.
 
@@ -115,7 +159,7 @@ route over the block, and it reaches the block's signal pins from outside the
 outline on the pin's own layer. Only the bump pads on M9 (section Power) join
 the block from above. No keep-out is needed around the outline beyond the
 usual spacing to its pins, because every pin sits on a routing track when the
-block is placed in R0 on the 0.192 um grid.
+block is placed as the section Outline and pins says.
 
 In scan shift, ``scan_en`` is 1 and both clocks run at the scan rate. The 36
 chains are listed in the interface specification, section Scan.
@@ -155,8 +199,12 @@ The block's supplies are VDD and VSS, with its top straps on M9. We place the
 bump sites of each rail at a 50 um pitch in both directions over the block,
 with the VDD sites offset from the VSS sites by 25 um along the long side. The
 pattern is centred on the die. From the block's lower left corner, the first
-VDD site lies at (16.79 um, 27.145 um) and the first VSS site lies at
-(41.79 um, 27.145 um), which gives 12 columns and 6 rows of sites a rail. The accelerator
+VDD site lies at (15.98 um, 26.74 um) and the first VSS site lies at
+(40.98 um, 26.74 um), which gives 12 columns and 6 rows of sites a rail. The
+rows lie at 26.74 um to 276.74 um, symmetric about the die's centre line at
+151.74 um, so in a copy placed in MX each site lands where a site of the same
+rail lies in R0: the VDD site at y = 26.74 um goes to 303.48 - 26.74 =
+276.74 um, the top row of VDD sites, at the same x. The accelerator
 top must place the block so that the package's bumps fall on these sites.
 
 Each site is one bump on a pad 12 um square, about half the 25 um between a
@@ -193,9 +241,19 @@ Hand-off views
 
 ``make handoff`` writes the views of the block into ``build/handoff/``, from
 the final layouts that the flow leaves in ``build/top/`` and ``build/lane/``.
-It rebuilds neither level. The views are build products and never committed.
-A generated ``MANIFEST`` in the same folder lists every file with its size and
-SHA-256.
+It rebuilds neither level. A generated ``MANIFEST`` in the same folder lists
+every file with its size and SHA-256, and the commit it was built from. The
+SHA-256 of a GDS is taken with the dates of its library and structure
+headers set to zero, since the GDS writers put the time of writing there.
+
+The views that are text and small enough to read are committed under
+``views/``: the abstract, the Liberty models at SS, TT and FF, the
+stand-alone SDC of both modes, the lane's budgets and the tap report, with
+the ``MANIFEST`` of the release build. Each file's first line names what
+generated it. The top's sign-off run proves the committed ones equal to the
+views of the layout that it judges (check ``rebuilt``), and ``make release``
+compares every view of a rebuild with the committed ``MANIFEST``. The GDS,
+SPEF and netlists stay build products.
 
 .. list-table::
    :header-rows: 1

@@ -36,31 +36,33 @@ check-models-bad-input: $(MODEL_FLAT)
 	bash scripts/compare_timing_models_fails.sh $(MODEL_ARGUMENTS)
 
 # Four copies in a test floorplan
-# The integration notes allow R0 only. A mirrored copy can't keep both its M5 and its M7 pins on the
-# tracks, because the two track grids need mirror axes that differ by 16 nm.
+# Two copies in R0 and two in MX, the orientations that the integration notes allow, with the bump
+# sites and orientations read from the notes.
 FOUR_COPIES_DIR := $(HANDOFF_CHECK_DIR)/four_copies
-FOUR_COPIES_ORIENTATIONS ?= R0
+FOUR_COPIES_ORIENTATIONS ?= R0 R0 MX MX
+FOUR_COPIES_RULES := $(FOUR_COPIES_DIR)/rules.txt
 FOUR_COPIES_LIBS = $(foreach corner,$(MODEL_CORNERS),$(corner) $(subst CORNER,$(corner),$(HANDOFF_LIB)))
 FOUR_COPIES_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FOUR_COPIES_DIR=$(FOUR_COPIES_DIR) FOUR_COPIES_LEF=$(HANDOFF_LEF) \
-                  FOUR_COPIES_LIBS="$(FOUR_COPIES_LIBS)"
+                  FOUR_COPIES_LIBS="$(FOUR_COPIES_LIBS)" FOUR_COPIES_RULES=$(FOUR_COPIES_RULES)
 
-.PHONY: check-four-copies check-four-copies-bad-input
-check-four-copies:
+.PHONY: check-four-copies check-four-copies-bad-input four-copies-rules
+four-copies-rules:
 	@mkdir -p $(FOUR_COPIES_DIR)/logs
-	@status=0; \
-	for orientation in $(FOUR_COPIES_ORIENTATIONS); do \
-	  start=$$(date +%s); \
-	  rm -f $(FOUR_COPIES_DIR)/$$orientation.txt; \
-	  $(FOUR_COPIES_ENV) FOUR_COPIES_ORIENTATION=$$orientation FOUR_COPIES_RUN=$$orientation \
-	    $(LAYOUT_RUN) flow/handoff/four_copies.tcl > $(FOUR_COPIES_DIR)/logs/$$orientation.log 2>&1 || status=1; \
-	  echo "$$orientation $$(( $$(date +%s) - start )) s" >> $(FOUR_COPIES_DIR)/logs/times.txt; \
-	  if [ -f $(FOUR_COPIES_DIR)/$$orientation.txt ]; then \
-	    grep -E '^(Four copies|copy|pins|link|timing copy|FAIL|four copies) ' $(FOUR_COPIES_DIR)/$$orientation.txt; \
-	  else \
-	    tail -20 $(FOUR_COPIES_DIR)/logs/$$orientation.log; \
-	  fi; \
-	done; \
+	@python3 scripts/integration_rules.py --notes doc/integration.rst --lef $(HANDOFF_LEF) > $(FOUR_COPIES_RULES) \
+	  || { cat $(FOUR_COPIES_RULES); exit 1; }
+
+check-four-copies: four-copies-rules
+	@rm -f $(FOUR_COPIES_DIR)/four_copies.txt; start=$$(date +%s); status=0; \
+	$(FOUR_COPIES_ENV) FOUR_COPIES_ORIENTATIONS="$(FOUR_COPIES_ORIENTATIONS)" FOUR_COPIES_RUN=four_copies \
+	  $(LAYOUT_RUN) flow/handoff/four_copies.tcl > $(FOUR_COPIES_DIR)/logs/four_copies.log 2>&1 || status=1; \
+	echo "four_copies $$(( $$(date +%s) - start )) s" >> $(FOUR_COPIES_DIR)/logs/times.txt; \
+	if [ -f $(FOUR_COPIES_DIR)/four_copies.txt ]; then \
+	  grep -E '^(Four copies|orientations|copies|copy|pins|bumps|site grid|link|timing copy|orientation|FAIL|four copies)' \
+	    $(FOUR_COPIES_DIR)/four_copies.txt; \
+	else \
+	  tail -20 $(FOUR_COPIES_DIR)/logs/four_copies.log; status=1; \
+	fi; \
 	exit $$status
 
-check-four-copies-bad-input:
+check-four-copies-bad-input: four-copies-rules
 	$(FOUR_COPIES_ENV) LAYOUT_RUN="$(LAYOUT_RUN)" bash scripts/four_copies_fails.sh

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # The four-copies check must fail on a copy placed off the track grid, on an abstract with one pin moved by half
-# a track, and on a timing model of another cell.
+# a track, on a copy in an orientation that the integration notes do not allow, and on a timing model of
+# another cell.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-for name in LAYOUT_RUN FOUR_COPIES_DIR FOUR_COPIES_LEF FOUR_COPIES_LIBS; do
+for name in LAYOUT_RUN FOUR_COPIES_DIR FOUR_COPIES_LEF FOUR_COPIES_LIBS FOUR_COPIES_RULES; do
   if [ -z "${!name:-}" ]; then
     echo "$name is not set; run this through make check-four-copies-bad-input"
     exit 2
@@ -16,17 +17,17 @@ mkdir -p "$work"
 lef=$FOUR_COPIES_LEF
 libs=$FOUR_COPIES_LIBS
 
-# One run in R0; the report is RUN.txt in the work folder.
+# One run, two copies in R0 and two in MX unless a case says otherwise; the report is RUN.txt in the work folder.
 check() {
   local run=$1
   shift
   rm -f "$work/$run.txt"
-  env "$@" FOUR_COPIES_DIR="$work" FOUR_COPIES_ORIENTATION=R0 FOUR_COPIES_RUN="$run" \
+  env FOUR_COPIES_ORIENTATIONS="R0 R0 MX MX" "$@" FOUR_COPIES_DIR="$work" FOUR_COPIES_RUN="$run" \
     $LAYOUT_RUN flow/handoff/four_copies.tcl > "$work/$run.log" 2>&1
 }
 
 if ! check good FOUR_COPIES_LEF="$lef" FOUR_COPIES_LIBS="$libs"; then
-  echo "the untouched views fail in R0, so the bad inputs would prove nothing:"
+  echo "the untouched views fail in R0 and MX, so the bad inputs would prove nothing:"
   grep '^FAIL' "$work/good.txt" 2>/dev/null || tail -5 "$work/good.log"
   exit 1
 fi
@@ -47,9 +48,17 @@ expect_fail() {
   fi
 }
 
-# The last copy half an M5 track east of its place
-expect_fail "a copy off the track grid" nudged "^FAIL copy3: [0-9]* pin shapes off track" \
-  FOUR_COPIES_LEF="$lef" FOUR_COPIES_LIBS="$libs" FOUR_COPIES_NUDGE="copy3 0.024 0"
+# The second copy, in R0, half an M5 track east of its place
+expect_fail "a copy off the track grid" nudged "^FAIL copy1: [0-9]* pin shapes off track" \
+  FOUR_COPIES_LEF="$lef" FOUR_COPIES_LIBS="$libs" FOUR_COPIES_NUDGE="copy1 0.024 0"
+
+# The last copy, in MX, half an M4 track north of its place
+expect_fail "a mirrored copy off the track grid" nudged_mirrored "^FAIL copy3: [0-9]* pin shapes off track" \
+  FOUR_COPIES_LEF="$lef" FOUR_COPIES_LIBS="$libs" FOUR_COPIES_NUDGE="copy3 0 0.024"
+
+# The last copy mirrored about the y axis, which the notes do not allow
+expect_fail "a copy in MY" mirrored_y "^FAIL copy3: orientation MY" \
+  FOUR_COPIES_LEF="$lef" FOUR_COPIES_LIBS="$libs" FOUR_COPIES_ORIENTATIONS="R0 R0 MX MY"
 
 # One M5 pin of the abstract half a track east
 python3 - "$lef" "$work/moved.lef" <<'PYTHON'

@@ -1,16 +1,34 @@
-# Four copies of tru in a test floorplan: pins on the kit's tracks, and the timing model linked
+# Four copies of tru in a test floorplan: pins on the kit's tracks, bump sites on one site grid, and the timing model linked
 
 source flow/common/platform.tcl
 set out $::env(FOUR_COPIES_DIR)
-set orientation $::env(FOUR_COPIES_ORIENTATION)
+set orientations $::env(FOUR_COPIES_ORIENTATIONS)
 set run $::env(FOUR_COPIES_RUN)
 file mkdir $out
 
 set failures {}
 set record [open $out/$run.txt.partial w]
-puts $record "Four copies of tru, orientation $orientation"
+puts $record "Four copies of tru, orientations $orientations"
 puts $record "abstract $::env(FOUR_COPIES_LEF)"
 puts $record "timing models $::env(FOUR_COPIES_LIBS)"
+
+# Placement rules of the integration notes: the allowed orientations and the bump sites in the block's frame
+set allowed {}
+set sites {}
+set rules [open $::env(FOUR_COPIES_RULES)]
+foreach line [split [read $rules] "\n"] {
+    switch -- [lindex $line 0] {
+        orientations { set allowed [lrange $line 1 end] }
+        site { lappend sites [lrange $line 1 3] }
+        "" {}
+        default { error "$::env(FOUR_COPIES_RULES): line not understood: $line" }
+    }
+}
+close $rules
+if {![llength $allowed] || ![llength $sites]} {
+    error "$::env(FOUR_COPIES_RULES) gives no orientations or no bump sites"
+}
+puts $record "orientations allowed by the integration notes: $allowed; [llength $sites] bump sites a copy"
 
 # Views
 read_asap7_lefs {}
@@ -76,14 +94,26 @@ read_verilog $netlist
 link_design tru_four_copies
 
 # Floorplan
-# Four copies in a row, memory side south, with room around them for the routing of a real top.
+# Copies 0 and 1 in a south row and copies 2 and 3 in a north row, as on a die whose memory stacks
+# sit on two opposite sides, with room around them for the routing of a real top. The rows and
+# columns are set further below, once the grids are known.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set width [expr {double([$master getWidth]) / $dbu}]
 set height [expr {double([$master getHeight]) / $dbu}]
 set margin 50.0
 set channel 40.0
-set die_width [expr {4 * $width + 3 * $channel + 2 * $margin}]
-set die_height [expr {$height + 2 * $margin}]
+set bump_pitch 50.0
+proc lcm {a b} {
+    expr {$a / [gcd $a $b] * $b}
+}
+proc gcd {a b} {
+    while {$b} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    return $a
+}
+set die_width [expr {4 * ($width + $channel) + 2 * $margin + 1200.0}]
+set die_height [expr {4 * ($height + $channel) + 2 * $margin + 300.0}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height]
@@ -109,14 +139,10 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # Placement grid
-# A copy in R0 keeps its pins on the tracks when its origin is a common multiple of the track steps
-# of the layers its pins are on.
-proc gcd {a b} {
-    while {$b} {
-        lassign [list $b [expr {$a % $b}]] a b
-    }
-    return $a
-}
+# A copy keeps its pins on the tracks when its origin is a common multiple of the track steps of the
+# layers its pins are on, taken apart for the two directions: vertical pins set the grid in x and
+# horizontal pins the grid in y. In MX this holds only if the mirror maps each horizontal pin
+# layer's tracks onto themselves, which the pin check below finds out.
 set pin_layers {}
 foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -130,33 +156,44 @@ foreach mterm [$master getMTerms] {
     }
 }
 set pin_layers [lsort -unique $pin_layers]
-set placement_grid 1
+set grid_x 1
+set grid_y 1
 foreach name $pin_layers {
-    if {[info exists track_step($name)]} {
-        set step $track_step($name)
-        set placement_grid [expr {$placement_grid * $step / [gcd $placement_grid $step]}]
+    if {![info exists track_step($name)]} continue
+    if {$layer_direction($name) eq "VERTICAL"} {
+        set grid_x [lcm $grid_x $track_step($name)]
+    } else {
+        set grid_y [lcm $grid_y $track_step($name)]
     }
 }
+puts $record [format "pin layers %s, placement grid %.3f um in x and %.3f um in y" [join $pin_layers { }] \
+    [expr {double($grid_x) / $dbu}] [expr {double($grid_y) / $dbu}]]
+
+# Copies
+# Copies that share a site grid and a track grid lie a common multiple of the bump pitch and the
+# placement grid apart: 600 um in x and 150 um in y for 50 um sites, 0.192 um and 0.048 um. Each
+# copy goes exactly where the rules put it, and the checks below find what is off.
 proc snap_up {value grid} {
     global dbu
     expr {double(int(ceil($value * $dbu / $grid - 1e-9)) * $grid) / $dbu}
 }
-puts $record [format "pin layers %s, placement grid %.3f um" [join $pin_layers { }] [expr {double($placement_grid) / $dbu}]]
-
-# Copies
-# The placer puts each copy where its pins meet the tracks. Where it cannot, the copy goes exactly
-# where it was asked to, and the pin check below shows what is off track.
-set x [snap_up $margin $placement_grid]
-set y [snap_up $margin $placement_grid]
-set copy_pitch [snap_up [expr {$width + $channel}] $placement_grid]
-foreach copy $copies {
-    set location [list $x $y]
-    if {[catch {place_macro -macro_name $copy -location $location -orientation $orientation} message]} {
-        lappend failures "$copy: the placer finds no position with its pins on the tracks in $orientation"
-        puts $record "$copy not aligned by the placer: [string trim $message]"
-        place_macro -macro_name $copy -location $location -orientation $orientation -exact
+set bump_dbu [expr {round($bump_pitch * $dbu)}]
+set step_x [lcm $grid_x $bump_dbu]
+set step_y [lcm $grid_y $bump_dbu]
+set column_pitch [snap_up [expr {$width + $channel}] $step_x]
+set row_pitch [snap_up [expr {$height + $channel}] $step_y]
+set x0 [snap_up $margin $grid_x]
+set y0 [snap_up $margin $grid_y]
+puts $record [format "copies %.3f um apart in x and %.3f um in y" $column_pitch $row_pitch]
+if {[llength $orientations] != [llength $copies]} {
+    error "FOUR_COPIES_ORIENTATIONS names [llength $orientations] orientations for [llength $copies] copies"
+}
+foreach copy $copies orientation $orientations index {0 1 2 3} {
+    set location [list [expr {$x0 + ($index % 2) * $column_pitch}] [expr {$y0 + ($index / 2) * $row_pitch}]]
+    place_macro -macro_name $copy -location $location -orientation $orientation -exact
+    if {$orientation ni $allowed} {
+        lappend failures "$copy: orientation $orientation, which the integration notes do not allow"
     }
-    set x [expr {$x + $copy_pitch}]
 }
 
 # A copy moved off its place, for the check's own test
@@ -165,8 +202,7 @@ if {[info exists ::env(FOUR_COPIES_NUDGE)] && $::env(FOUR_COPIES_NUDGE) ne ""} {
     set inst [$block findInst $copy]
     lassign [$inst getLocation] left bottom
     $inst setPlacementStatus PLACED
-    place_macro -macro_name $copy -orientation $orientation -exact \
-        -location [list [expr {double($left) / $dbu + $dx}] [expr {double($bottom) / $dbu + $dy}]]
+    $inst setLocation [expr {$left + round($dx * $dbu)}] [expr {$bottom + round($dy * $dbu)}]
     puts $record "$copy moved by $dx $dy um"
 }
 
@@ -174,6 +210,41 @@ foreach copy $copies {
     set inst [$block findInst $copy]
     lassign [$inst getLocation] left bottom
     puts $record [format "copy %s at %.3f %.3f, %s" $copy [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] [$inst getOrient]]
+}
+
+# Bump sites on one site grid
+# The accelerator's sites of each rail lie on a 50 um grid, which the first copy fixes. Every site
+# of every copy, taken through its placement, must fall on a site of its own rail.
+set grid_origin {}
+foreach copy $copies {
+    set inst [$block findInst $copy]
+    set transform [$inst getTransform]
+    set off {}
+    foreach site $sites {
+        lassign $site net x y
+        set point [odb::Point x [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+        $transform apply $point
+        set px [$point getX]
+        set py [$point getY]
+        if {![dict exists $grid_origin $net]} {
+            dict set grid_origin $net [list [expr {$px % $bump_dbu}] [expr {$py % $bump_dbu}]]
+        }
+        lassign [dict get $grid_origin $net] gx gy
+        if {($px - $gx) % $bump_dbu || ($py - $gy) % $bump_dbu} {
+            lappend off [format "%s site at %.3f %.3f" $net [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
+        }
+    }
+    puts $record [format "bumps %s: %d sites checked, %d off the site grid" $copy [llength $sites] [llength $off]]
+    foreach item [lrange $off 0 4] {
+        puts $record "  off the grid: $item"
+    }
+    if {[llength $off]} {
+        lappend failures "$copy: [llength $off] bump sites off the site grid of their rail"
+    }
+}
+dict for {net origin} $grid_origin {
+    puts $record [format "site grid of %s: x = %.3f um, y = %.3f um, modulo %.1f um" $net \
+        [expr {double([lindex $origin 0]) / $dbu}] [expr {double([lindex $origin 1]) / $dbu}] $bump_pitch]
 }
 
 # Pins on tracks
@@ -251,8 +322,15 @@ foreach clock $clocks {
     set_output_delay 0 -clock $clock -add_delay [all_outputs]
 }
 
-# Every pin of the first copy that the model gives an arc must lie on a timed path, at every corner.
-set copy [lindex $copies 0]
+# Every pin of the first copy of each orientation that the model gives an arc must lie on a timed
+# path, at every corner.
+set timed_copies [dict create]
+foreach copy $copies orientation $orientations {
+    if {![dict exists $timed_copies $orientation]} {
+        dict set timed_copies $orientation $copy
+    }
+}
+foreach copy [dict values $timed_copies] {
 foreach corner $corners {
     set arcs 0
     set timed 0
@@ -288,21 +366,37 @@ foreach corner $corners {
         lappend failures "$copy: [llength $untimed] pins with arcs on no timed path at $corner"
     }
 }
+}
+
+# Verdict for each orientation, from the failures of its copies
+foreach orientation [lsort -unique $orientations] {
+    set members {}
+    set misses 0
+    foreach copy $copies placed $orientations {
+        if {$placed ne $orientation} continue
+        lappend members $copy
+        incr misses [llength [lsearch -all $failures "$copy: *"]]
+    }
+    puts $record [format "orientation %s: %s, %s" $orientation [join $members {, }] \
+        [expr {$misses ? "$misses failures" : "pins on track, bump sites on the site grid, timing model linked and timed"}]]
+}
 close $record
 
 set report $out/$run.txt
 file rename -force $out/$run.txt.partial $report
-foreach corner $corners {
-    report_checks -through [get_pins $copy/tup_valid] -corner $corner -format end >> $report
-    report_checks -to [get_pins $copy/tup_ready] -corner $corner -format end >> $report
+foreach copy [dict values $timed_copies] {
+    foreach corner $corners {
+        report_checks -through [get_pins $copy/tup_valid] -corner $corner -format end >> $report
+        report_checks -to [get_pins $copy/tup_ready] -corner $corner -format end >> $report
+    }
 }
 
 set record [open $report a]
 foreach failure $failures {
     puts $record "FAIL $failure"
 }
-puts $record [expr {[llength $failures] ? "four copies $orientation: FAIL" : "four copies $orientation: PASS"}]
+puts $record [expr {[llength $failures] ? "four copies: FAIL" : "four copies: PASS"}]
 close $record
 if {[llength $failures]} {
-    error "four copies in $orientation: [llength $failures] failures, see $report"
+    error "four copies: [llength $failures] failures, see $report"
 }
