@@ -15,7 +15,7 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/targets.mk
 
-.PHONY: help ci signoff check-floorplan
+.PHONY: help ci signoff release check-floorplan
 help:
 	@echo "lane:  make lane-synth | lane-floorplan | lane-abstract | lane-place | lane-cts | lane-route | lane-final"
 	@echo "       make lane-views | lane-ci | lane-signoff | lane-early"
@@ -27,16 +27,20 @@ help:
 	@echo "views: make check-models | check-models-bad-input | check-four-copies | check-four-copies-bad-input"
 	@echo "targets: make check-targets | check-targets-bad-input | check-floorplan"
 	@echo "ci:    make ci (every check of a landing)"
-	@echo "sign-off: make signoff (both levels to GDS, the sign-off command on each, our own checks)"
+	@echo "release: make release (both levels to GDS, their hand-off views, the sign-off command on each, our own"
+	@echo "         checks, the checks of the views and their comparison with the committed ones); make signoff is"
+	@echo "         the same; make release-views copies the built views into views/"
 
 # every check of a landing: sign-off of the RTL and testbench, the flow of both levels, early sign-off, floorplan
 ci:
 	bash scripts/ci.sh
 
-# both levels rebuilt to GDS, the sign-off command on the lane and then the top, and our own checks;
-# it fails unless both levels give SIGNOFF PASS and every check passes
-signoff:
-	bash scripts/signoff.sh
+# Both levels rebuilt to GDS, the hand-off views from that build, the sign-off command on the lane and then
+# the top, our own checks and the checks of the views. It fails unless both levels give SIGNOFF PASS and
+# every step passes. The top's sign-off run compares the committed views with the built ones, so it needs
+# the hand-off, and make signoff is the same command.
+release signoff:
+	bash scripts/release.sh
 
 check-floorplan:
 	python3 scripts/check_floorplan.py lane $(BUILD)/lane/3_3_place.def

@@ -2,11 +2,12 @@
 # The supply feed points at the bump sites come from scripts/bump_sources.tcl (make top-bumps).
 include = ["signoff/tru.limits.toml", "signoff/tru_bumps.toml"]
 design = "design.json"
-# Every time-out of the sign-off tools at the top is multiplied by this. The
-# clock audit of one mode and corner reads all 11,438 clock pins of the top
-# and ran past 60 minutes (the default of 3) on the build of commit 84d34be,
-# when the machine also ran the lane's sign-off and the top's flow.
-patience = 6
+# Every time-out of the sign-off tools at the top is multiplied by this, at
+# 20 minutes a step. The clock audit of one mode and corner reads all 11,438
+# clock pins of the top, and its longest measured run took about 108 minutes
+# (the release 1.1 build, with the lane's sign-off and the top's flow on the
+# same machine). Half as much again is 162 minutes, so patience 9 allows 180.
+patience = 9
 
 [vars]
 lane = "build/lane"
@@ -95,3 +96,21 @@ reason = "the command and the configuration copy are held still from the request
 scheme = "qualified"
 from = ["u_ctl.snap_state*", "u_ctl.snap_error*", "u_ctl.snap_tuples*", "u_ctl.snap_batches*"]
 reason = "the status snapshot is held still from the acknowledge of a status request, and the register file takes it on the synchronized acknowledge"
+
+# Hand-off views committed under views/, each equal to the one that make
+# handoff writes from the layout that this run judges
+[[rebuilt]]
+committed = "views/tru.lef"
+built = "build/handoff/tru.lef"
+
+[[rebuilt]]
+committed = "views/tru_*.lib"
+built = "build/handoff/tru_*.lib"
+
+[[rebuilt]]
+committed = "views/tru_*.sdc"
+built = "build/handoff/tru_*.sdc"
+
+[[rebuilt]]
+committed = "views/htree/taps.rpt"
+built = "build/handoff/htree/taps.rpt"
