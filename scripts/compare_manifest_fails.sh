@@ -33,9 +33,9 @@ python3 - "$work/views/tru.gds" <<'PYTHON'
 import sys
 path = sys.argv[1]
 data = bytearray(open(path, "rb").read())
-if data[6:8] != b"\x01\x02":
+if data[8:10] != b"\x01\x02":
     sys.exit(f"{path}: the second record is not BGNLIB")
-data[8:20] = bytes([0x07, 0xe9, 0, 1, 0, 1, 0, 0, 0, 0, 0, 0])
+data[10:22] = bytes([0x07, 0xe9, 0, 1, 0, 1, 0, 0, 0, 0, 0, 0])
 open(path, "wb").write(bytes(data))
 PYTHON
 if ! python3 scripts/compare_manifest.py "$manifest" "$work/views" > "$work/dates.txt"; then
