@@ -560,8 +560,8 @@ before any lane pin. The south edge is the crowded one. A lane's 521 return
 pins share its 63.936 um, one every 123 nm, so they alternate between M5 and
 M7 to keep two tracks between pins on each layer. The row-ID and tuple pins
 run down the west and east edges from 1 um below the north corners, on M4
-only, one on every second track (96 nm). The tuple pins reach 50.2 um down
-the east edge and the row-ID pins 31.3 um down the west edge. M4 and M6 on
+only, one on every second track (96 nm). The tuple pins reach 51.1 um down
+the east edge and the row-ID pins 32.2 um down the west edge. M4 and M6 on
 one edge could not both stay on their tracks in a mirrored copy, because
 M4's tracks map onto themselves only where the height less 24 nm is a
 multiple of 48 nm and M6's only where the height less 32 nm is a multiple of

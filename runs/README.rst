@@ -376,3 +376,13 @@ signal wires.
      - 0
      - lane 6,996, top 8,324
      - `Hand-off views of release 1.1 <2026-12-24_handoff_1_1.rst>`_
+   * - top with a die of 1,124 rows and M4 side pins, working build, 07:00 UTC: copies in R0 and MX
+     - top
+     - final, hand-off views
+     - +2.2 (flow), +3.3 (sign-off slack check)
+     - 0
+     - +4.0 (flow), +1.5 (sign-off slack check)
+     - 0
+     - 0
+     - top 8,319
+     - `Copies in MX <2026-12-24_top_mirror_pins.rst>`_
