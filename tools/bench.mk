@@ -71,3 +71,37 @@ scan-flush-top:
 scan-flush-top-bad-input:
 	BUILD_DIR=$(SCAN_TOP_DIR)/bad_input SIM=$(SIM) THREADS=$(BENCH_THREADS) \
 	  tools/scan_flush_top_bad_input.sh $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
+
+# Register-group and register-file port activity of the sustained workload, from monitors bound beside the
+# design (tests/activity/). One simulator thread, because these runs share the machine with long builds.
+ACTIVITY_DIR   ?= $(BENCH_DIR)/activity
+ACTIVITY_FILES  = tests/activity/tru_activity_group.sv tests/activity/tru_activity_ram.sv \
+                  tests/activity/tru_activity_binds.sv
+ACTIVITY_CASE   = tests/cases/workload.cfg
+ACTIVITY_SIM    = $(SIM) sim --top tru_tb --timescale 1ns/1ps --threads 1 --build-threads 1 --seed 1 \
+                  +test=workload +period_ns=$(BENCH_PERIOD)
+
+.PHONY: activity activity-bad-input
+
+activity:
+	mkdir -p $(ACTIVITY_DIR)
+	printf '%s\n' $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_TB) $(ACTIVITY_FILES) > $(ACTIVITY_DIR)/files.f
+	$(ACTIVITY_SIM) -f $(ACTIVITY_DIR)/files.f --cache $(ACTIVITY_DIR)/cache > $(ACTIVITY_DIR)/workload.log 2>&1 || \
+	  (tail -20 $(ACTIVITY_DIR)/workload.log; exit 1)
+	python3 tests/activity/rates.py $(ACTIVITY_DIR)/workload.log --tsv $(ACTIVITY_DIR)/rates.tsv \
+	  --check $(ACTIVITY_CASE) $(ACTIVITY_DIR)/workload.log | tee $(ACTIVITY_DIR)/rates.txt
+
+# the same run with lane 3's retire output enable forced high; the check of the counts must fail on it
+activity-bad-input:
+	mkdir -p $(ACTIVITY_DIR)/bad_input
+	printf '%s\n' $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_TB) $(ACTIVITY_FILES) tests/activity/tru_activity_forced.sv \
+	  > $(ACTIVITY_DIR)/bad_input/files.f
+	$(ACTIVITY_SIM) -f $(ACTIVITY_DIR)/bad_input/files.f --cache $(ACTIVITY_DIR)/bad_input/cache \
+	  > $(ACTIVITY_DIR)/bad_input/workload.log 2>&1 || (tail -20 $(ACTIVITY_DIR)/bad_input/workload.log; exit 1)
+	@if python3 tests/activity/rates.py $(ACTIVITY_DIR)/bad_input/workload.log \
+	      --check $(ACTIVITY_CASE) $(ACTIVITY_DIR)/bad_input/workload.log > $(ACTIVITY_DIR)/bad_input/rates.txt; then \
+	  echo "activity-bad-input: the forced enable went unnoticed"; exit 1; \
+	else \
+	  grep '^mismatch\|^ACTIVITY' $(ACTIVITY_DIR)/bad_input/rates.txt; \
+	  echo "activity-bad-input: the forced enable was found, as it must be"; \
+	fi
