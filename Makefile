@@ -20,7 +20,7 @@ help:
 	@echo "lane:  make lane-synth | lane-floorplan | lane-abstract | lane-place | lane-cts | lane-route | lane-final"
 	@echo "       make lane-views | lane-ci | lane-signoff | lane-early"
 	@echo "top:   make top-place | ..."
-	@echo "bench: make bench | xcheck;  models: make model"
+	@echo "bench: make bench | xcheck | activity | activity-bad-input;  models: make model"
 	@echo "equiv: make equiv | equiv-lane | equiv-top | equiv-bad-input"
 	@echo "flat:  make flat-timing | flat-timing-bad-input"
 	@echo "hand-off: make handoff | handoff-bad-input"
