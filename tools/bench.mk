@@ -105,3 +105,18 @@ activity-bad-input:
 	  grep '^mismatch\|^ACTIVITY' $(ACTIVITY_DIR)/bad_input/rates.txt; \
 	  echo "activity-bad-input: the forced enable was found, as it must be"; \
 	fi
+
+# Predicted savings from the sign-off power reports (POWER_LANE, POWER_TOP) and the rates of make activity;
+# the gate's own cost comes from a probe of one ICGx1 and 32 flops in the open timer.
+GATE_COST  ?= sta
+POWER_LANE ?= $(BUILD)/signoff/tru_lane/power/instances.tsv
+POWER_TOP  ?= $(BUILD)/signoff/tru/power/instances.tsv
+
+.PHONY: activity-power
+
+activity-power:
+	mkdir -p $(ACTIVITY_DIR)
+	GATE_COST_DIR=$(ACTIVITY_DIR) $(GATE_COST) -no_splash -exit tests/activity/gate_cost.tcl \
+	  > $(ACTIVITY_DIR)/gate_cost.log 2>&1 || (tail -20 $(ACTIVITY_DIR)/gate_cost.log; exit 1)
+	grep -A7 '^RATE' $(ACTIVITY_DIR)/gate_cost.log | grep 'RATE\|u_gate\|u_flop0'
+	python3 tests/activity/savings.py $(ACTIVITY_DIR)/rates.tsv $(POWER_LANE) $(POWER_TOP) | tee $(ACTIVITY_DIR)/savings.txt
