@@ -386,3 +386,13 @@ signal wires.
      - 0
      - top 8,319
      - `Copies in MX <2026-12-24_top_mirror_pins.rst>`_
+   * - register activity of the workload, monitors beside the bench, 08:00 UTC: rates for the clock-gating plan
+     - both
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Register activity <2026-12-24_activity_rates.rst>`_
