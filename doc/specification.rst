@@ -1474,7 +1474,7 @@ measured rates (``make activity-power``). It assumes:
      - Gated, worst lane (3)
    * - Register-file clock pins
      - 120.6
-     - 11.8
+     - 11.7
      - 17.0
    * - Register-file fixed estimate
      - 48.0
@@ -1482,19 +1482,22 @@ measured rates (``make activity-power``). It assumes:
      - 48.0
    * - Flops, buffers and logic
      - 25.2
+     - 13.5
      - 13.7
-     - 13.9
    * - Lane
      - 193.8
-     - 73.5
-     - 78.9
+     - 73.3
+     - 78.7
 
-For the block, the eight lanes predict 73.3 to 78.9 mW, 602.3 mW together,
-and the top's cells 19.4 mW, so 621.7 mW. The targets are a lane at most
-100 mW and the block at most 850 mW on the workload. Both hold with room, but
-108.8 mW of the 120.2 mW saved in lane 0 is register-file clock-pin energy
-from the typical-only macro model, and the fixed 48 mW a lane is itself an
-estimate. These figures are estimates until the macro has a model with power
+These are the figures of ``make activity-power`` on the sign-off power
+reports of the release 1.2 build (its lane report is the same, byte for byte,
+as release 1.1's). For the block, the eight lanes predict 73.1 to 78.7 mW,
+600.4 mW together, and the top's own cells 18.8 mW (29.4 mW now), so about
+619 mW. The targets are a lane at most 100 mW and the block at most 850 mW on
+the workload. Both hold with room, but 108.9 mW of the 120.6 mW saved in
+lane 0 is register-file clock-pin energy from the typical-only macro model,
+and the fixed 48 mW a lane is itself an estimate. These figures are
+estimates until the macro has a model with power
 by access. The sign-off run of the gated design, with its own activity, will
 replace them.
 

@@ -100,11 +100,14 @@ The page buffer's rate is 1.89% in lane 0 only. It follows the stream length,
 and lane 3 (915 lines) reaches 10.57%. The lane's sign-off power report was
 made with lane 0's activity, so it understates the other lanes a little.
 
-``make activity-power`` then scales the release build's per-instance power
-by these rates, with a gate's own cost from a probe of one ``ICGx1`` behind
-32 flops in the open timer. With the gates of the draft, a lane goes from
-193.8 mW to 73.3 to 78.9 mW and the block from 1,579 mW to 621.7 mW. These
-are estimates: 108.8 mW of the 120.2 mW saved in lane 0 is register-file
+``make activity-power`` then scales the per-instance power of the sign-off
+reports by these rates, with a gate's own cost from a probe of one ``ICGx1``
+behind 32 flops in the open timer. On the reports of the release 1.2 build
+(``POWER_LANE`` and ``POWER_TOP`` set to its ``power/instances.tsv``; the lane's
+equals release 1.1's byte for byte), gating every group whose saving is
+positive takes a lane from 193.8 mW to 73.1 to 78.7 mW (lane 0 73.3 mW) and the
+block to about 619 mW. A first pass on release 1.1's top report read 621.7 mW.
+These are estimates: 108.9 mW of the 120.6 mW saved in lane 0 is register-file
 clock-pin energy from a typical-only model.
 
 Not done
