@@ -112,8 +112,7 @@ inside the block.
 
 The insertion from the ``clk`` pin to the flops and register-file clock pins,
 measured on the routed block with extracted wires and no driving cell at the
-pin (``make handoff`` on a clean rebuild of commit 8f0992d, whose layouts are those of release 1.1, files
-``insertion_*.txt``):
+pin (``make handoff`` in the release build of version 1.2, commit 1da4f64, files ``insertion_*.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -124,17 +123,17 @@ pin (``make handoff`` on a clean rebuild of commit 8f0992d, whose layouts are th
      - Least
      - Most
    * - SS
-     - 410.6 ps
-     - 395.8 ps
-     - 434.3 ps
+     - 415.1 ps
+     - 401.3 ps
+     - 438.2 ps
    * - TT
-     - 322.7 ps
-     - 310.1 ps
-     - 338.9 ps
+     - 325.8 ps
+     - 313.3 ps
+     - 345.4 ps
    * - FF
-     - 275.0 ps
-     - 263.2 ps
-     - 293.9 ps
+     - 277.5 ps
+     - 264.4 ps
+     - 299.3 ps
 
 The accelerator's tree should deliver its edge at the ``clk`` pin that much
 earlier than at the scan engine's and join unit's registers, using the mean.
@@ -316,7 +315,7 @@ The models carry the clock insertion of ``clk`` and ``pclk`` as clock tree
 path arcs, and the insertion reports give the same measurement over the
 registers, for example::
 
-   clock insertion SS: mean 410.6 ps, min 395.8 ps, max 434.3 ps over 79387 clock pins (flops and register files)
+   clock insertion SS: mean 415.1 ps, min 401.3 ps, max 438.2 ps over 79387 clock pins (flops and register files)
 
 The accelerator's tree should balance against the mean. The models leave out
 the exceptions given with ``-to`` or ``-through``, which are the bounds on
@@ -325,8 +324,8 @@ can read tighter than the block's own timing. The register files have a
 typical view only, so every figure that passes through them is an estimate.
 
 ``make check-models`` compares the models at SS and FF with flat timing of
-the routed block, per port group, within 2 ps or 2%. On the rebuild of release
-1.1 all 56 figures agreed within 1.0 ps. The models leave these out, and the accelerator's
+the routed block, per port group, within 2 ps or 2%. In the release build of
+version 1.2 all 56 figures agreed within 0.7 ps. The models leave these out, and the accelerator's
 timing must allow for them:
 
 * The clock-to-output arcs carry no derate, so the accelerator's 5% OCV cell
@@ -336,8 +335,8 @@ timing must allow for them:
   be propagated. With ideal clocks the timer takes the insertion off.
 * No clock uncertainty is in the arcs.
 * An output pin's capacitance includes the wire inside the block.
-* ``rst_n`` and ``presetn`` get a clocked setup arc (-50.0 ps and -80.2 ps
-  at SS on the rebuild of release 1.1) that the block's own constraints do not ask for, since both are
+* ``rst_n`` and ``presetn`` get a clocked setup arc (+27.9 ps and -113.7 ps
+  at SS in the release build of version 1.2) that the block's own constraints do not ask for, since both are
   synchronized inside.
 * The models are of the functional mode only. ``scan_en`` has no arcs, and
   ``paddr[1:0]`` have none because the register decode ignores them.
@@ -355,8 +354,8 @@ register-file derates from the lane's constraints, because they are read on
 the whole block. Where the block is timed from its Liberty model, the
 reference register lies inside the model, and a budget counts from the mean
 arrival that the header gives for the corner. For example, on the current
-layout the header of ``tru_func.sdc`` gives 408.0 ps at SS, so the row-ID
-inputs may then arrive up to 250 + 408.0 = 658.0 ps after the edge at the
+layout the header of ``tru_func.sdc`` gives 413.4 ps at SS, so the row-ID
+inputs may then arrive up to 250 + 413.4 = 663.4 ps after the edge at the
 ``clk`` pin.
 
 Parasitics

@@ -1,6 +1,86 @@
 Bonette-TRU releases
 ====================
 
+Release 1.2
+-----------
+
+Version 1.2 is the design, flow and checks of commit 1da4f64. Its RTL, testbench, constraints and lane layout
+are those of 1.1, and the lane's final DEF is the same byte for byte. It changes the top's outline and pins, the
+way a release is built, and what is committed of the hand-off:
+
+- Copies of the block may be placed in R0 and in MX (memory edge to the north). The die is 1,124 rows high
+  (606.96 x 303.48 um), which keeps the rows at 4 more than a multiple of 8, so that the row grid and the M4
+  tracks map onto themselves under MX. The west and east pins are all on M4, one on every second track, and the
+  bump sites are centred on the die, so that every site lands on a site of the same rail when mirrored. The
+  record is the run record "Copies in MX: a die of 1,124 rows and the side pins on M4".
+- The top's last ECO round swaps cells on paths with under 15 ps of setup margin to SLVT (114 cells), and
+  reverts a swap that leaves less than 5 ps of hold.
+- ``make release`` (``make signoff`` is the same command) rebuilds both levels to GDS, builds the hand-off views
+  from that build, runs the sign-off command on the lane and the top with ``--record``, runs the project's own
+  checks and the checks of the views, and compares the views with the committed manifest. It fails when a step
+  fails or leaves no verdict.
+- The readable hand-off views are committed in ``views/``: the abstract, the Liberty models at SS, TT and FF, the
+  stand-alone SDC of both modes, the lane's budget SDC and the H-tree's tap report, each with a header that
+  names its generator. The top's sign-off configuration lists them as rebuilt views, so that its run proves them
+  equal to what the signed-off layout gives. The GDS, SPEF and netlists stay built, and ``views/MANIFEST`` gives
+  the size and SHA-256 of every view of the release build. A GDS is hashed with the dates of its BGNLIB and
+  BGNSTR records set to zero, since its writers stamp them with the time of writing.
+- The top's sign-off patience is 9 (180 minutes a step). The longest clock audit measured before was 108
+  minutes, and half again is 162.
+- ``make check-four-copies`` places two copies in R0 and two in MX and checks each orientation.
+
+Verdicts of version 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make release`` run on a clean checkout of commit 1da4f64, with a build folder that began empty, started
+07:45 UTC on 2026-12-24 and ended ``release: 15 passed, 0 failed, 12612 s``.
+
+=========  ==================  ===================================================================
+level      verdict             figures
+=========  ==================  ===================================================================
+tru_lane   SIGNOFF PASS        28 checks passed; setup +21.2 ps, hold +9.4 ps, IR drop 0.74%,
+                               193.8 mW, 39,133 cells
+tru        SIGNOFF PASS        30 checks passed, 8 of 8 committed views rebuilt equal; setup
+                               +3.3 ps, hold +1.5 ps, IR drop 1.70% VDD and 1.60% VSS from the
+                               bump sites, clock slew 43.2 ps at TT, 1.58 W, 38,885 cells
+=========  ==================  ===================================================================
+
+The top's sign-off run took 7,882 s, of which its clock audit took 7,847 s (131 minutes), within the 180
+minutes that patience 9 allows.
+
+The project's own checks in the same run passed: scan flush of both levels, the four-state check after reset,
+flat timing across both levels (204 of 204 figures; setup +4.8 ps at SS, hold +5.4 ps at FF; tap spread
+10.1 ps at SS; insertion at most 467.0 ps; skew 36.9 ps), the target checks (hold buffers 5.50% of the top and
+4.44% of the block; SLVT 19.10% of the top and 11.98% of the block) and the floorplan checks.
+
+Hand-off views of version 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views come from the release build itself. ``make handoff`` passed its abstract and budget checks,
+``make check-models`` compared 56 figures of the models with flat timing, all within 0.7 ps, and
+``make check-four-copies`` passed in R0 and in MX. The manifest of the build equalled the committed one in 24
+of 24 views. The committed manifest had been written from a build of commit 8eade92, whose flow and layouts
+1da4f64 does not change, and it is now the release build's own, which differs from it only in the commit that
+it names. The integration notes' insertion delays, model figures and SDC header are this build's. CI passed
+on a fresh clone of commit 4b59955, which adds only documents to 1da4f64, with an empty home folder: 25 passed,
+0 failed, in 3,789 s. The record is the run record "Release 1.2 build".
+
+Open items of version 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Nothing of the sign-off command is open: ``signoff/pending`` is empty.
+- Thin margins at the top: setup +3.3 ps and hold +1.5 ps in sign-off. Its clock audit took 131 of its 180
+  minutes.
+- The top's registers arrive 8.3 ps later than the lanes' at SS (taps report of this build).
+- The four-copies check places and times copies. It does not route the accelerator's wires to them.
+- Every register and register-file port is clocked in every cycle. The specification plans clock gating for
+  the next release (section Clock gating and power).
+- Mutant survivors that are argued but neither killed nor proved, listed in the mutant records under ``runs/``.
+- The lane's prefetch fix rests on an argument and on simulation at M = 3, not on a proof.
+- Every figure through the register files rests on their typical-only model and is an estimate.
+- The sign-off command does not cover scan shift, DRC windows that its deck does not sample, or LVS below the
+  metal.
+
 Release 1.1
 -----------
 

@@ -396,3 +396,13 @@ signal wires.
      - n/a
      - n/a
      - `Register activity <2026-12-24_activity_rates.rst>`_
+   * - release 1.2 build, make release on a clean checkout of 1da4f64, 07:45 UTC: SIGNOFF PASS at both levels
+     - both
+     - sign-off, hand-off views
+     - lane +21.2, top +3.3
+     - 0
+     - lane +9.4, top +1.5
+     - 0
+     - 0
+     - lane 6,996, top 8,319
+     - `Release 1.2 build <2026-12-24_release_1_2.rst>`_

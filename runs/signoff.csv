@@ -1,19 +1,19 @@
 name,figure,value
 tru,bench_cycles,8647
 tru,bench_tuples_per_kcycle,1000
-tru,cell_area_um2,8323.56
-tru,core_area_um2,185185
-tru,die_area_um2,185185
+tru,cell_area_um2,8318.78
+tru,core_area_um2,184200
+tru,die_area_um2,184200
 tru,excepted_endpoints,4064
 tru,exceptions,14
-tru,hold_slack_ns,0.001634
+tru,hold_slack_ns,0.001511
 tru,max_delays_ns,0.714
 tru,period_ns,0.714
-tru,power_mw,1579.38
-tru,setup_slack_ns,0.005762
+tru,power_mw,1579.74
+tru,setup_slack_ns,0.003267
 tru,synth_cells,38885
 tru,timed_endpoints,62170
-tru,wire_length_um,707807
+tru,wire_length_um,722395
 tru_lane,bench_cycles,8647
 tru_lane,bench_tuples_per_kcycle,1000
 tru_lane,cell_area_um2,6995.78
