@@ -26,6 +26,7 @@ help:
 	@echo "hand-off: make handoff | handoff-bad-input"
 	@echo "views: make check-models | check-models-bad-input | check-four-copies | check-four-copies-bad-input"
 	@echo "targets: make check-targets | check-targets-bad-input | check-floorplan"
+	@echo "power: make power-breakdown | power-breakdown-bad-input (sign-off runs in POWER_LANE_DIR, POWER_TOP_DIR)"
 	@echo "ci:    make ci (every check of a landing)"
 	@echo "release: make release (both levels to GDS, their hand-off views, the sign-off command on each, our own"
 	@echo "         checks, the checks of the views and their comparison with the committed ones); make signoff is"
@@ -46,3 +47,16 @@ check-floorplan:
 	python3 scripts/check_floorplan.py lane $(BUILD)/lane/3_3_place.def
 	python3 scripts/check_floorplan.py top $(BUILD)/top/5_place.def
 	bash scripts/check_floorplan_fails.sh $(BUILD)/lane/3_3_place.def
+
+# power of the sign-off runs by cell kind and by unit
+POWER_LANE_DIR ?= $(BUILD)/signoff/tru_lane
+POWER_TOP_DIR  ?= $(BUILD)/signoff/tru
+
+.PHONY: power-breakdown power-breakdown-bad-input
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_LANE_DIR)
+	python3 scripts/power_breakdown.py $(POWER_TOP_DIR) --lane $(POWER_LANE_DIR)
+
+power-breakdown-bad-input:
+	POWER_LANE_DIR=$(POWER_LANE_DIR) POWER_TOP_DIR=$(POWER_TOP_DIR) POWER_SCRATCH=$(BUILD)/power/bad \
+	  bash scripts/power_breakdown_fails.sh
