@@ -373,7 +373,7 @@ def main():
     # by cell kind
     flop_note = "clock pin not separable, one internal figure a flop"
     clock_names = (("clkbuf_", "clkbuf_*"), ("htree_", "htree_*"), ("top_clock_", "top_clock_*"),
-                   ("_clock_buffer", "*_clock_buffer"))
+                   ("_clock_buffer", "register-file clock buffers"))
     notes = {
         "lanes": f"{partition} at {partition_w * 1e3:.3f} mW each, from its own run" if lanes else "",
         "macro_other": "internal power of the other pins, switching of the outputs",
@@ -385,8 +385,8 @@ def main():
         "buffer_hold": "hold*",
         "buffer_repeater": "rebuffer, fanout, load_slew, max_cap, input, output, scan port buffers",
         "buffer_logic": "synthesized, or remap*",
-        "leakage": "every cell, lanes and fixed estimate aside" + (
-            f", {macro_leakage_w * 1e3:.3f} mW of it in the register files" if macro_count else ""),
+        "leakage": (f"every cell, {macro_leakage_w * 1e3:.3f} mW of it in the register files" if macro_count
+                    else "every cell but the lanes" if lanes else "every cell"),
     }
     if macro_count:
         edges = sorted({f"{energy * 1e12:.3f}" for pins in macros.values() if pins for energy in pins.values()})
