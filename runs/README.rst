@@ -406,3 +406,14 @@ signal wires.
      - 0
      - lane 6,996, top 8,319
      - `Release 1.2 build <2026-12-24_release_1_2.rst>`_
+   * - power breakdown of the release 1.2 sign-off runs (1da4f64, lane 07:48 UTC, top 09:04 UTC): the baseline
+       of the clock gating, a lane 193.8 mW and the block 1,579.7 mW
+     - both
+     - sign-off (power reports read)
+     - lane +21.2, top +3.3
+     - 0
+     - lane +9.4, top +1.5
+     - n/a
+     - 0
+     - lane 6,996, top 8,319
+     - `Power of release 1.2 <2026-12-24_power_baseline_1_2.rst>`_
