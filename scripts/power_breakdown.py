@@ -14,12 +14,14 @@ COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_
 FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "macro_power_mw", "period_clk_ns")
 TOLERANCE_MW = 0.1
+CLOCK = "clk"
 
 # Standard cells by family, after the kit's suffix
 KIT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 FAMILIES = (
     ("scan_flop", re.compile(r"^SDF")),
     ("plain_flop", re.compile(r"^(DFF|ASYNC_DFF)")),
+    ("clock_gate", re.compile(r"^ICGx")),
     ("buffer", re.compile(r"^(BUF|INV|CKINV|HB\d)")),
     ("fill", re.compile(r"^(FILLER|TAPCELL|DECAP|TIEHI|TIELO)")),
     ("logic", re.compile(r"^(N?AND\d|N?OR\d|XN?OR\d|AOI?\d|OAI?\d|MAJI?x|FAx|HAxp|A2O1A1|O2A1O1)")),
@@ -35,6 +37,9 @@ SYNTHESIS = re.compile(r"^_\d+_$")
 OWN_REGISTER = re.compile(r"^[A-Za-z]\w*(\[\d+\])?\$_\w+$")
 FILL_NAME = re.compile(r"^(FILLER_|PHY_EDGE_ROW_|TAP_TAPCELL_ROW_)")
 UNIT = re.compile(r"^([A-Za-z]\w*?)(\[\d+\])?\.")
+
+# Toggles a second and duty of one net or pin, as the sign-off power read them
+ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 
 
 class BreakdownError(Exception):
@@ -104,6 +109,35 @@ def read_instances(path):
     if not instances:
         raise BreakdownError(f"{path}: no instances")
     return instances
+
+
+def read_activity(directory, pins):
+    """Toggles a second of each named pin or net, from the activity that the run's power was computed with."""
+    path = directory / "activity" / "activity.tcl"
+    try:
+        lines = path.read_text().split("\n")
+    except OSError as error:
+        raise BreakdownError(f"missing input {path}: {error.strerror}")
+    rates = {}
+    for line_number, line in enumerate(lines, start=1):
+        if not line.startswith('set "::so::activity('):
+            continue
+        match = ACTIVITY.match(line)
+        if not match:
+            raise BreakdownError(f"{path}:{line_number}: not an activity entry: {line[:80]!r}")
+        name = match.group(1).replace("\\", "")
+        if name not in pins:
+            continue
+        rate = number(match.group(2), path, line_number, f"toggle rate of {name}")
+        duty = number(match.group(3), path, line_number, f"duty of {name}")
+        if rate < 0 or not 0 <= duty <= 1:
+            raise BreakdownError(f"{path}:{line_number}: {name} has a toggle rate {rate:g} and a duty {duty:g}")
+        rates[name] = rate
+    missing = sorted(pins - rates.keys())
+    if missing:
+        others = f" and {len(missing) - 1} more" if len(missing) > 1 else ""
+        raise BreakdownError(f"{path}: no toggle rate for {missing[0]}{others}")
+    return rates
 
 
 # Liberty, enough of it to read the clock pins of a register file
@@ -267,7 +301,14 @@ def main():
                 raise BreakdownError(f"{cell} is a hardened partition: give its sign-off folder with --lane")
             macros[cell] = clock_pins(path, text, cell)
 
+        # each register-file clock pin at its own toggle rate, which a gate holds below that of clk
         period = figures["period_clk_ns"] * 1e-9
+        macro_pins = {f"{name}.{pin}" for name, cell, *_ in instances if macros.get(cell) for pin in macros[cell]}
+        rates = read_activity(run, macro_pins | {CLOCK}) if macro_pins else {}
+        if rates and abs(rates[CLOCK] * period / 2 - 1) > 1e-4:
+            raise BreakdownError(f"{run / 'activity' / 'activity.tcl'}: {CLOCK} toggles {rates[CLOCK]:.6g} times a "
+                                 f"second, not twice in each period_clk_ns of {period * 1e9:.3f} ns")
+
         by_kind = defaultdict(lambda: [0, 0.0])
         by_unit = defaultdict(lambda: [0, 0.0])
         internal_sum = switching_sum = leakage_sum = 0.0
@@ -275,6 +316,8 @@ def main():
         clock_pin_count = 0
         lanes = []
         clock_cells = defaultdict(int)
+        gate_cells = defaultdict(int)
+        pin_ratios = []
         unit_clock_pins = defaultdict(lambda: [0, 0.0])
         for name, cell, internal, switching, leakage in instances:
             internal_sum += internal
@@ -290,12 +333,15 @@ def main():
             if unit is None:
                 raise BreakdownError(f"{name} ({cell}): neither a unit's name nor one of the clock-tree, layout, "
                                      "synthesis or fill names")
+            # The report's clock power counts the gates with the clock tree, and so do we.
+            if kind == "clock_gate":
+                unit = "clock tree"
             by_unit[unit][0] += 1
             by_unit[unit][1] += internal + switching + leakage
 
-            # An ICG has no family and stops the script above, so every macro clock pin sees both edges a cycle.
             if kind is None:
-                clock_w = sum(macros[cell].values()) * 2 / period
+                clock_w = sum(energy * rates[f"{name}.{pin}"] for pin, energy in macros[cell].items())
+                pin_ratios += [rates[f"{name}.{pin}"] / rates[CLOCK] for pin in macros[cell]]
                 if clock_w > internal * (1 + 1e-6):
                     raise BreakdownError(f"{name}: its clock pins would draw {clock_w * 1e3:.3f} mW, more than its "
                                          f"internal power of {internal * 1e3:.3f} mW")
@@ -312,6 +358,8 @@ def main():
                     kind = "buffer_" + buffer_role(name)
                     if CLOCK_TREE.search(name):
                         clock_cells[CLOCK_TREE.search(name).group(0)] += 1
+                elif kind == "clock_gate":
+                    gate_cells[cell] += 1
                 elif CLOCK_TREE.search(name):
                     raise BreakdownError(f"{name}: a clock-tree name on {cell}, which is not a buffer or inverter")
                 by_kind[kind][0] += 1
@@ -339,8 +387,8 @@ def main():
         total_w = figures["power_mw"] * 1e-3
         kinds_w = sum(value[1] for value in by_kind.values())
         units_w = sum(value[1] for value in by_unit.values())
-        clock_w = by_kind["buffer_clock"][1] + sum(leakage for name, cell, _, _, leakage in instances
-                                                   if CLOCK_TREE.search(name))
+        clock_w = sum(internal + switching + leakage for name, cell, internal, switching, leakage in instances
+                      if CLOCK_TREE.search(name) or family(cell) == "clock_gate")
         sequential_w = sum(internal + switching + leakage for _, cell, internal, switching, leakage in instances
                            if family(cell) in ("scan_flop", "plain_flop"))
         checks = [
@@ -349,7 +397,8 @@ def main():
             ("internal", internal_sum, figures["internal_power_mw"] * 1e-3, "internal_power_mw"),
             ("switching", switching_sum, figures["switching_power_mw"] * 1e-3, "switching_power_mw"),
             ("leakage", leakage_sum, figures["leakage_power_mw"] * 1e-3, "leakage_power_mw"),
-            ("clock-tree names", clock_w, figures["clock_power_mw"] * 1e-3, "clock_power_mw"),
+            ("clock-tree names and gates" if gate_cells else "clock-tree names", clock_w,
+             figures["clock_power_mw"] * 1e-3, "clock_power_mw"),
             ("flops", sequential_w, figures["sequential_power_mw"] * 1e-3, "sequential_power_mw"),
         ]
         failed = [f"{name} {ours * 1e3:.3f} mW against {figure} {theirs * 1e3:.3f} mW"
@@ -382,6 +431,8 @@ def main():
         "scan_flop": flop_note,
         "plain_flop": flop_note,
         "buffer_clock": ", ".join(f"{clock_cells[key]} {label}" for key, label in clock_names if clock_cells[key]),
+        "clock_gate": ", ".join(f"{count} {cell}" for cell, count in sorted(gate_cells.items()))
+                      + ", by unit with the clock tree",
         "buffer_hold": "hold*",
         "buffer_repeater": "rebuffer, fanout, load_slew, max_cap, input, output, scan port buffers",
         "buffer_logic": "synthesized, or remap*",
@@ -390,8 +441,11 @@ def main():
     }
     if macro_count:
         edges = sorted({f"{energy * 1e12:.3f}" for pins in macros.values() if pins for energy in pins.values()})
-        notes["macro_clock"] = (f"{clock_pin_count} pins at {' and '.join(edges)} pJ an edge (Liberty), "
-                                f"2 edges every {period * 1e9:.3f} ns")
+        if all(abs(ratio - 1) < 1e-6 for ratio in pin_ratios):
+            toggles = f"2 edges every {period * 1e9:.3f} ns"
+        else:
+            toggles = f"each at its own rate (activity), {sum(pin_ratios) / len(pin_ratios):.2%} of clk on average"
+        notes["macro_clock"] = f"{clock_pin_count} pins at {' and '.join(edges)} pJ an edge (Liberty), {toggles}"
     labels = (
         ("lanes", "Lanes"),
         ("macro_clock", "Register files, clock pins"),
@@ -400,6 +454,7 @@ def main():
         ("scan_flop", "Scan flops"),
         ("plain_flop", "Plain flops"),
         ("buffer_clock", "Clock-tree buffers and inverters"),
+        ("clock_gate", "Clock gates"),
         ("buffer_hold", "Hold buffers"),
         ("buffer_repeater", "Repeaters and port buffers"),
         ("buffer_logic", "Other buffers and inverters"),
@@ -417,7 +472,7 @@ def main():
 
     # by unit
     unit_notes = {
-        "clock tree": notes["buffer_clock"],
+        "clock tree": notes["buffer_clock"] + (f", {by_kind['clock_gate'][0]} clock gates" if gate_cells else ""),
         "logic without a unit name": "numbered by synthesis",
         "layout repair and port buffers": "hold, rebuffer, fanout, load_slew, max_cap, remap, input, output, scan",
         "register-file fixed estimate": notes["macro_fixed"],
