@@ -9,6 +9,7 @@ import re
 import sys
 from collections import defaultdict
 from pathlib import Path
+from types import SimpleNamespace
 
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
@@ -37,6 +38,24 @@ SYNTHESIS = re.compile(r"^_\d+_$")
 OWN_REGISTER = re.compile(r"^[A-Za-z]\w*(\[\d+\])?\$_\w+$")
 FILL_NAME = re.compile(r"^(FILLER_|PHY_EDGE_ROW_|TAP_TAPCELL_ROW_)")
 UNIT = re.compile(r"^([A-Za-z]\w*?)(\[\d+\])?\.")
+
+# Rows of the table by cell kind
+KINDS = (
+    ("lanes", "Lanes"),
+    ("macro_clock", "Register files, clock pins"),
+    ("macro_other", "Register files, other power"),
+    ("macro_fixed", "Register files, fixed estimate"),
+    ("scan_flop", "Scan flops"),
+    ("plain_flop", "Plain flops"),
+    ("buffer_clock", "Clock-tree buffers and inverters"),
+    ("clock_gate", "Clock gates"),
+    ("buffer_hold", "Hold buffers"),
+    ("buffer_repeater", "Repeaters and port buffers"),
+    ("buffer_logic", "Other buffers and inverters"),
+    ("logic", "Combinational logic"),
+    ("fill", "Fill, taps and ties"),
+    ("leakage", "Leakage"),
+)
 
 # Toggles a second and duty of one net or pin, as the sign-off power read them
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
@@ -270,156 +289,145 @@ def table(header, rows):
     return "\n".join(lines)
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("run", help="sign-off folder of one level, with report.json and power/instances.tsv")
-    parser.add_argument("--lane", help="sign-off folder of the lane, whose power each lane instance counts with")
-    arguments = parser.parse_args()
+def breakdown(run, lane, lane_option):
+    """Power of one level's run by cell kind, by unit and by register-file bank group, reconciled."""
+    report = read_report(run)
+    figures = report["figures"]
+    level = report.get("top") or report.get("name") or run.name
+    instances = read_instances(run / "power" / "instances.tsv")
 
-    try:
-        run = Path(arguments.run)
-        report = read_report(run)
-        figures = report["figures"]
-        level = report.get("top") or report.get("name") or run.name
-        instances = read_instances(run / "power" / "instances.tsv")
+    # hardened partitions count with their own run
+    partition = partition_w = None
+    if lane:
+        lane_report = read_report(lane)
+        partition = lane_report.get("top")
+        partition_w = lane_report["figures"]["power_mw"] * 1e-3
 
-        # hardened partitions count with their own run
-        partition = partition_w = None
-        if arguments.lane:
-            lane_report = read_report(Path(arguments.lane))
-            partition = lane_report.get("top")
-            partition_w = lane_report["figures"]["power_mw"] * 1e-3
+    # A macro whose Liberty has a memory group is a register file, any other a hardened partition.
+    macros = {}
+    for cell in sorted({cell for _, cell, *_ in instances if family(cell) is None}):
+        if cell == partition:
+            macros[cell] = None
+            continue
+        path, text = macro_liberty(run / "power", cell)
+        if not re.search(r"\bmemory\s*\(", text):
+            raise BreakdownError(f"{cell} is a hardened partition: give its sign-off folder with {lane_option}")
+        macros[cell] = clock_pins(path, text, cell)
 
-        # A macro whose Liberty has a memory group is a register file, any other a hardened partition.
-        macros = {}
-        for cell in sorted({cell for _, cell, *_ in instances if family(cell) is None}):
-            if cell == partition:
-                macros[cell] = None
-                continue
-            path, text = macro_liberty(run / "power", cell)
-            if not re.search(r"\bmemory\s*\(", text):
-                raise BreakdownError(f"{cell} is a hardened partition: give its sign-off folder with --lane")
-            macros[cell] = clock_pins(path, text, cell)
+    # each register-file clock pin at its own toggle rate, which a gate holds below that of clk
+    period = figures["period_clk_ns"] * 1e-9
+    macro_pins = {f"{name}.{pin}" for name, cell, *_ in instances if macros.get(cell) for pin in macros[cell]}
+    rates = read_activity(run, macro_pins | {CLOCK}) if macro_pins else {}
+    if rates and abs(rates[CLOCK] * period / 2 - 1) > 1e-4:
+        raise BreakdownError(f"{run / 'activity' / 'activity.tcl'}: {CLOCK} toggles {rates[CLOCK]:.6g} times a "
+                             f"second, not twice in each period_clk_ns of {period * 1e9:.3f} ns")
 
-        # each register-file clock pin at its own toggle rate, which a gate holds below that of clk
-        period = figures["period_clk_ns"] * 1e-9
-        macro_pins = {f"{name}.{pin}" for name, cell, *_ in instances if macros.get(cell) for pin in macros[cell]}
-        rates = read_activity(run, macro_pins | {CLOCK}) if macro_pins else {}
-        if rates and abs(rates[CLOCK] * period / 2 - 1) > 1e-4:
-            raise BreakdownError(f"{run / 'activity' / 'activity.tcl'}: {CLOCK} toggles {rates[CLOCK]:.6g} times a "
-                                 f"second, not twice in each period_clk_ns of {period * 1e9:.3f} ns")
+    by_kind = defaultdict(lambda: [0, 0.0])
+    by_unit = defaultdict(lambda: [0, 0.0])
+    internal_sum = switching_sum = leakage_sum = 0.0
+    macro_cells_w = macro_leakage_w = 0.0
+    clock_pin_count = 0
+    lanes = []
+    clock_cells = defaultdict(int)
+    gate_cells = defaultdict(int)
+    pin_ratios = []
+    unit_clock_pins = defaultdict(lambda: [0, 0.0])
+    bank_groups = defaultdict(lambda: [0, 0.0, 0.0])
+    for name, cell, internal, switching, leakage in instances:
+        internal_sum += internal
+        switching_sum += switching
+        leakage_sum += leakage
+        kind = family(cell)
+        if kind == "unknown":
+            raise BreakdownError(f"{name}: {cell} is a kit cell of no family that this script classifies")
+        if kind is None and macros[cell] is None:
+            lanes.append(name)
+            continue
+        unit = unit_of(name, level)
+        if unit is None:
+            raise BreakdownError(f"{name} ({cell}): neither a unit's name nor one of the clock-tree, layout, "
+                                 "synthesis or fill names")
+        # The report's clock power counts the gates with the clock tree, and so do we.
+        if kind == "clock_gate":
+            unit = "clock tree"
+        by_unit[unit][0] += 1
+        by_unit[unit][1] += internal + switching + leakage
 
-        by_kind = defaultdict(lambda: [0, 0.0])
-        by_unit = defaultdict(lambda: [0, 0.0])
-        internal_sum = switching_sum = leakage_sum = 0.0
-        macro_cells_w = macro_leakage_w = 0.0
-        clock_pin_count = 0
-        lanes = []
-        clock_cells = defaultdict(int)
-        gate_cells = defaultdict(int)
-        pin_ratios = []
-        unit_clock_pins = defaultdict(lambda: [0, 0.0])
-        for name, cell, internal, switching, leakage in instances:
-            internal_sum += internal
-            switching_sum += switching
-            leakage_sum += leakage
-            kind = family(cell)
-            if kind == "unknown":
-                raise BreakdownError(f"{name}: {cell} is a kit cell of no family that this script classifies")
-            if kind is None and macros[cell] is None:
-                lanes.append(name)
-                continue
-            unit = unit_of(name, level)
-            if unit is None:
-                raise BreakdownError(f"{name} ({cell}): neither a unit's name nor one of the clock-tree, layout, "
-                                     "synthesis or fill names")
-            # The report's clock power counts the gates with the clock tree, and so do we.
-            if kind == "clock_gate":
-                unit = "clock tree"
-            by_unit[unit][0] += 1
-            by_unit[unit][1] += internal + switching + leakage
+        if kind is None:
+            clock_w = 0.0
+            for pin, energy in macros[cell].items():
+                pin_w = energy * rates[f"{name}.{pin}"]
+                ratio = rates[f"{name}.{pin}"] / rates[CLOCK]
+                clock_w += pin_w
+                pin_ratios.append(ratio)
+                bank_groups[unit, pin][0] += 1
+                bank_groups[unit, pin][1] += pin_w
+                bank_groups[unit, pin][2] += ratio
+            if clock_w > internal * (1 + 1e-6):
+                raise BreakdownError(f"{name}: its clock pins would draw {clock_w * 1e3:.3f} mW, more than its "
+                                     f"internal power of {internal * 1e3:.3f} mW")
+            clock_pin_count += len(macros[cell])
+            macro_cells_w += internal + switching + leakage
+            macro_leakage_w += leakage
+            unit_clock_pins[unit][0] += 1
+            unit_clock_pins[unit][1] += clock_w
+            for key, watts in (("macro_clock", clock_w), ("macro_other", internal - clock_w + switching)):
+                by_kind[key][0] += 1
+                by_kind[key][1] += watts
+        else:
+            if kind == "buffer":
+                kind = "buffer_" + buffer_role(name)
+                if CLOCK_TREE.search(name):
+                    clock_cells[CLOCK_TREE.search(name).group(0)] += 1
+            elif kind == "clock_gate":
+                gate_cells[cell] += 1
+            elif CLOCK_TREE.search(name):
+                raise BreakdownError(f"{name}: a clock-tree name on {cell}, which is not a buffer or inverter")
+            by_kind[kind][0] += 1
+            by_kind[kind][1] += internal + switching
+        by_kind["leakage"][0] += 1
+        by_kind["leakage"][1] += leakage
 
-            if kind is None:
-                clock_w = sum(energy * rates[f"{name}.{pin}"] for pin, energy in macros[cell].items())
-                pin_ratios += [rates[f"{name}.{pin}"] / rates[CLOCK] for pin in macros[cell]]
-                if clock_w > internal * (1 + 1e-6):
-                    raise BreakdownError(f"{name}: its clock pins would draw {clock_w * 1e3:.3f} mW, more than its "
-                                         f"internal power of {internal * 1e3:.3f} mW")
-                clock_pin_count += len(macros[cell])
-                macro_cells_w += internal + switching + leakage
-                macro_leakage_w += leakage
-                unit_clock_pins[unit][0] += 1
-                unit_clock_pins[unit][1] += clock_w
-                for key, watts in (("macro_clock", clock_w), ("macro_other", internal - clock_w + switching)):
-                    by_kind[key][0] += 1
-                    by_kind[key][1] += watts
-            else:
-                if kind == "buffer":
-                    kind = "buffer_" + buffer_role(name)
-                    if CLOCK_TREE.search(name):
-                        clock_cells[CLOCK_TREE.search(name).group(0)] += 1
-                elif kind == "clock_gate":
-                    gate_cells[cell] += 1
-                elif CLOCK_TREE.search(name):
-                    raise BreakdownError(f"{name}: a clock-tree name on {cell}, which is not a buffer or inverter")
-                by_kind[kind][0] += 1
-                by_kind[kind][1] += internal + switching
-            by_kind["leakage"][0] += 1
-            by_kind["leakage"][1] += leakage
+    # the fixed macro estimate is the report's macro power less what its cells draw
+    if partition and not lanes:
+        raise BreakdownError(f"{lane_option} names a run of {partition}, of which this level has no instance")
+    lanes_w = len(lanes) * partition_w if lanes else 0.0
+    fixed_w = figures["macro_power_mw"] * 1e-3 - macro_cells_w - lanes_w
+    macro_count = by_kind["macro_clock"][0]
+    if macro_count:
+        by_kind["macro_fixed"] = [macro_count, fixed_w]
+        by_unit["register-file fixed estimate"] = [macro_count, fixed_w]
+    elif abs(fixed_w) * 1e3 > TOLERANCE_MW:
+        raise BreakdownError(f"does not reconcile with report.json: macro_power_mw {figures['macro_power_mw']:.3f}"
+                             f" mW against {len(lanes)} lanes at {partition_w * 1e3 if lanes else 0:.3f} mW")
+    if lanes:
+        by_kind["lanes"] = [len(lanes), lanes_w]
+        by_unit[f"{lanes[0]} to {lanes[-1]}" if len(lanes) > 1 else lanes[0]] = [len(lanes), lanes_w]
 
-        # the fixed macro estimate is the report's macro power less what its cells draw
-        if partition and not lanes:
-            raise BreakdownError(f"--lane names a run of {partition}, of which this level has no instance")
-        lanes_w = len(lanes) * partition_w if lanes else 0.0
-        fixed_w = figures["macro_power_mw"] * 1e-3 - macro_cells_w - lanes_w
-        macro_count = by_kind["macro_clock"][0]
-        if macro_count:
-            by_kind["macro_fixed"] = [macro_count, fixed_w]
-            by_unit["register-file fixed estimate"] = [macro_count, fixed_w]
-        elif abs(fixed_w) * 1e3 > TOLERANCE_MW:
-            raise BreakdownError(f"does not reconcile with report.json: macro_power_mw {figures['macro_power_mw']:.3f}"
-                                 f" mW against {len(lanes)} lanes at {partition_w * 1e3 if lanes else 0:.3f} mW")
-        if lanes:
-            by_kind["lanes"] = [len(lanes), lanes_w]
-            by_unit[f"{lanes[0]} to {lanes[-1]}" if len(lanes) > 1 else lanes[0]] = [len(lanes), lanes_w]
+    # reconciliation with the report's own figures
+    total_w = figures["power_mw"] * 1e-3
+    kinds_w = sum(value[1] for value in by_kind.values())
+    units_w = sum(value[1] for value in by_unit.values())
+    clock_w = sum(internal + switching + leakage for name, cell, internal, switching, leakage in instances
+                  if CLOCK_TREE.search(name) or family(cell) == "clock_gate")
+    sequential_w = sum(internal + switching + leakage for _, cell, internal, switching, leakage in instances
+                       if family(cell) in ("scan_flop", "plain_flop"))
+    checks = [
+        ("cell kinds", kinds_w, total_w, "power_mw"),
+        ("units", units_w, total_w, "power_mw"),
+        ("internal", internal_sum, figures["internal_power_mw"] * 1e-3, "internal_power_mw"),
+        ("switching", switching_sum, figures["switching_power_mw"] * 1e-3, "switching_power_mw"),
+        ("leakage", leakage_sum, figures["leakage_power_mw"] * 1e-3, "leakage_power_mw"),
+        ("clock-tree names and gates" if gate_cells else "clock-tree names", clock_w,
+         figures["clock_power_mw"] * 1e-3, "clock_power_mw"),
+        ("flops", sequential_w, figures["sequential_power_mw"] * 1e-3, "sequential_power_mw"),
+    ]
+    failed = [f"{name} {ours * 1e3:.3f} mW against {figure} {theirs * 1e3:.3f} mW"
+              for name, ours, theirs, figure in checks if abs(ours - theirs) * 1e3 > TOLERANCE_MW]
+    if failed:
+        raise BreakdownError("does not reconcile with report.json: " + "; ".join(failed))
 
-        # reconciliation with the report's own figures
-        total_w = figures["power_mw"] * 1e-3
-        kinds_w = sum(value[1] for value in by_kind.values())
-        units_w = sum(value[1] for value in by_unit.values())
-        clock_w = sum(internal + switching + leakage for name, cell, internal, switching, leakage in instances
-                      if CLOCK_TREE.search(name) or family(cell) == "clock_gate")
-        sequential_w = sum(internal + switching + leakage for _, cell, internal, switching, leakage in instances
-                           if family(cell) in ("scan_flop", "plain_flop"))
-        checks = [
-            ("cell kinds", kinds_w, total_w, "power_mw"),
-            ("units", units_w, total_w, "power_mw"),
-            ("internal", internal_sum, figures["internal_power_mw"] * 1e-3, "internal_power_mw"),
-            ("switching", switching_sum, figures["switching_power_mw"] * 1e-3, "switching_power_mw"),
-            ("leakage", leakage_sum, figures["leakage_power_mw"] * 1e-3, "leakage_power_mw"),
-            ("clock-tree names and gates" if gate_cells else "clock-tree names", clock_w,
-             figures["clock_power_mw"] * 1e-3, "clock_power_mw"),
-            ("flops", sequential_w, figures["sequential_power_mw"] * 1e-3, "sequential_power_mw"),
-        ]
-        failed = [f"{name} {ours * 1e3:.3f} mW against {figure} {theirs * 1e3:.3f} mW"
-                  for name, ours, theirs, figure in checks if abs(ours - theirs) * 1e3 > TOLERANCE_MW]
-        if failed:
-            raise BreakdownError("does not reconcile with report.json: " + "; ".join(failed))
-    except BreakdownError as error:
-        print(f"FAIL power breakdown: {error}")
-        return 1
-
-    def share(watts):
-        return f"{watts / total_w * 100:.1f}%"
-
-    own_w = total_w - lanes_w
-    print(f"{level}: {len(instances):,} instances, sign-off verdict {report.get('verdict', 'not recorded')}, "
-          f"power_mw {figures['power_mw']:.3f}" + (f", {own_w * 1e3:.3f} mW without the lanes" if lanes else ""))
-    print("reconciled within 0.1 mW: " + ", ".join(f"{name} {ours * 1e3:.3f} ({figure})"
-                                                   for name, ours, _, figure in checks))
-    print()
-
-    # by cell kind
+    # notes of the rows
     flop_note = "clock pin not separable, one internal figure a flop"
     clock_names = (("clkbuf_", "clkbuf_*"), ("htree_", "htree_*"), ("top_clock_", "top_clock_*"),
                    ("_clock_buffer", "register-file clock buffers"))
@@ -446,31 +454,9 @@ def main():
         else:
             toggles = f"each at its own rate (activity), {sum(pin_ratios) / len(pin_ratios):.2%} of clk on average"
         notes["macro_clock"] = f"{clock_pin_count} pins at {' and '.join(edges)} pJ an edge (Liberty), {toggles}"
-    labels = (
-        ("lanes", "Lanes"),
-        ("macro_clock", "Register files, clock pins"),
-        ("macro_other", "Register files, other power"),
-        ("macro_fixed", "Register files, fixed estimate"),
-        ("scan_flop", "Scan flops"),
-        ("plain_flop", "Plain flops"),
-        ("buffer_clock", "Clock-tree buffers and inverters"),
-        ("clock_gate", "Clock gates"),
-        ("buffer_hold", "Hold buffers"),
-        ("buffer_repeater", "Repeaters and port buffers"),
-        ("buffer_logic", "Other buffers and inverters"),
-        ("logic", "Combinational logic"),
-        ("fill", "Fill, taps and ties"),
-        ("leakage", "Leakage"),
-    )
-    rows = [(label, f"{by_kind[key][0]:,}", f"{by_kind[key][1] * 1e3:.3f}", share(by_kind[key][1]), notes.get(key, ""))
-            for key, label in labels if by_kind[key][0]]
-    rows.append(("Total", f"{len(instances):,}", f"{kinds_w * 1e3:.3f}", share(kinds_w), ""))
-    print(f"{level}, by cell kind (internal and switching power, leakage in a row of its own)")
-    print()
-    print(table(("Cells", "Count", "mW", "Share", "Notes"), rows))
-    print()
+    kinds = {label: (by_kind[key][0], by_kind[key][1], notes.get(key, "")) for key, label in KINDS if by_kind[key][0]}
+    kinds["Total"] = (len(instances), kinds_w, "")
 
-    # by unit
     unit_notes = {
         "clock tree": notes["buffer_clock"] + (f", {by_kind['clock_gate'][0]} clock gates" if gate_cells else ""),
         "logic without a unit name": "numbered by synthesis",
@@ -482,12 +468,121 @@ def main():
     if lanes:
         unit_notes[f"{lanes[0]} to {lanes[-1]}" if len(lanes) > 1 else lanes[0]] = notes["lanes"]
     ranked = sorted(by_unit.items(), key=lambda item: -item[1][1])
-    rows = [(unit, f"{count:,}", f"{watts * 1e3:.3f}", share(watts), unit_notes.get(unit, ""))
-            for unit, (count, watts) in ranked]
-    rows.append(("Total", f"{len(instances):,}", f"{units_w * 1e3:.3f}", share(units_w), ""))
-    print(f"{level}, by unit (each unit's cells with their leakage)")
+    units = {unit: (count, watts, unit_notes.get(unit, "")) for unit, (count, watts) in ranked}
+    units["Total"] = (len(instances), units_w, "")
+    return SimpleNamespace(run=run, level=level, report=report, figures=figures, count=len(instances), checks=checks,
+                           total_w=total_w, lanes_w=lanes_w, kinds=kinds, units=units,
+                           bank_groups=dict(sorted(bank_groups.items())))
+
+
+def header(result, prefix=""):
+    source = f" ({result.run})" if prefix else ""
+    lanes = f", {(result.total_w - result.lanes_w) * 1e3:.3f} mW without the lanes" if result.lanes_w else ""
+    print(f"{prefix}{result.level}{source}: {result.count:,} instances, sign-off verdict "
+          f"{result.report.get('verdict', 'not recorded')}, power_mw {result.figures['power_mw']:.3f}{lanes}")
+    print(f"{prefix}reconciled within 0.1 mW: " + ", ".join(f"{name} {ours * 1e3:.3f} ({figure})"
+                                                            for name, ours, _, figure in result.checks))
+
+
+def difference(watts, old_watts):
+    return f"{round((watts - old_watts) * 1e3, 3) + 0.0:+.3f}"
+
+
+def rows(result, keys, current, old):
+    lines = []
+    for key in keys:
+        count, watts, note = current.get(key, (0, 0.0, ""))
+        row = [key] + ([f"{count:,}", f"{watts * 1e3:.3f}", f"{watts / result.total_w * 100:.1f}%"]
+                       if key in current else ["", "", ""])
+        if old is not None:
+            old_count, old_watts, old_note = old.get(key, (0, 0.0, ""))
+            row += [f"{old_count:,}", f"{old_watts * 1e3:.3f}"] if key in old else ["", ""]
+            row.append(difference(watts, old_watts))
+            note = note or old_note
+        lines.append(row + [note])
+    return lines
+
+
+def print_tables(result, baseline):
+    against = ", against the baseline" if baseline else ""
+    beside = ("Baseline count", "Baseline mW", "Difference") if baseline else ()
+
+    # by cell kind
+    keys = [label for _, label in KINDS if label in result.kinds or baseline and label in baseline.kinds] + ["Total"]
+    print(f"{result.level}, by cell kind (internal and switching power, leakage in a row of its own){against}")
     print()
-    print(table(("Unit", "Count", "mW", "Share", "Notes"), rows))
+    print(table(("Cells", "Count", "mW", "Share") + beside + ("Notes",),
+                rows(result, keys, result.kinds, baseline and baseline.kinds)))
+    print()
+
+    # by unit
+    keys = [unit for unit in result.units if unit != "Total"]
+    if baseline:
+        keys += [unit for unit in baseline.units if unit not in result.units]
+    print(f"{result.level}, by unit (each unit's cells with their leakage){against}")
+    print()
+    print(table(("Unit", "Count", "mW", "Share") + beside + ("Notes",),
+                rows(result, keys + ["Total"], result.units, baseline and baseline.units)))
+    if not result.bank_groups:
+        return
+
+    # register-file clock pins by bank group
+    def with_total(groups):
+        return {**groups, ("All", ""): [sum(values) for values in zip(*groups.values())]} if groups else {}
+
+    current = with_total(result.bank_groups)
+    old = with_total(baseline.bank_groups) if baseline else {}
+    keys = list(dict.fromkeys(key for key in [*current, *old] if key != ("All", ""))) + [("All", "")]
+    lines = []
+    for key in keys:
+        pins, watts, ratios = current.get(key, (0, 0.0, 0.0))
+        row = list(key)
+        row += [f"{pins}", f"{ratios / pins:.2%}", f"{watts * 1e3:.3f}"] if key in current else ["", "", ""]
+        if baseline:
+            old_pins, old_watts, old_ratios = old.get(key, (0, 0.0, 0.0))
+            row += [f"{old_ratios / old_pins:.2%}", f"{old_watts * 1e3:.3f}"] if key in old else ["", ""]
+            row.append(difference(watts, old_watts))
+        lines.append(row)
+    columns = ("Unit", "Pin", "Pins", "Rate", "mW")
+    if baseline:
+        columns += ("Baseline rate", "Baseline mW", "Difference")
+    print()
+    print(f"{result.level}, register-file clock pins by bank group (rate against {CLOCK}){against}")
+    print()
+    print(table(columns, lines))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("run", help="sign-off folder of one level, with report.json and power/instances.tsv")
+    parser.add_argument("--lane", help="sign-off folder of the lane, whose power each lane instance counts with")
+    parser.add_argument("--baseline", help="sign-off folder of the same level in an earlier run, to print beside")
+    parser.add_argument("--baseline-lane", help="sign-off folder of the lane that the baseline counts its lanes with")
+    arguments = parser.parse_args()
+    if arguments.baseline_lane and not arguments.baseline:
+        parser.error("--baseline-lane goes with --baseline")
+
+    try:
+        result = breakdown(Path(arguments.run), arguments.lane and Path(arguments.lane), "--lane")
+        baseline = None
+        if arguments.baseline:
+            base_lane = arguments.baseline_lane and Path(arguments.baseline_lane)
+            try:
+                baseline = breakdown(Path(arguments.baseline), base_lane, "--baseline-lane")
+            except BreakdownError as error:
+                raise BreakdownError(f"baseline {arguments.baseline}: {error}")
+            if baseline.level != result.level:
+                raise BreakdownError(f"the baseline {arguments.baseline} is a run of {baseline.level}, "
+                                     f"not of {result.level}")
+    except BreakdownError as error:
+        print(f"FAIL power breakdown: {error}")
+        return 1
+
+    header(result)
+    if baseline:
+        header(baseline, "baseline ")
+    print()
+    print_tables(result, baseline)
     return 0
 
 
