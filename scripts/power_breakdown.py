@@ -289,11 +289,15 @@ def table(header, rows):
     return "\n".join(lines)
 
 
+def level_of(report, run):
+    return report.get("top") or report.get("name") or run.name
+
+
 def breakdown(run, lane, lane_option):
     """Power of one level's run by cell kind, by unit and by register-file bank group, reconciled."""
     report = read_report(run)
     figures = report["figures"]
-    level = report.get("top") or report.get("name") or run.name
+    level = level_of(report, run)
     instances = read_instances(run / "power" / "instances.tsv")
 
     # hardened partitions count with their own run
@@ -566,14 +570,15 @@ def main():
         result = breakdown(Path(arguments.run), arguments.lane and Path(arguments.lane), "--lane")
         baseline = None
         if arguments.baseline:
+            base = Path(arguments.baseline)
             base_lane = arguments.baseline_lane and Path(arguments.baseline_lane)
             try:
-                baseline = breakdown(Path(arguments.baseline), base_lane, "--baseline-lane")
+                base_level = level_of(read_report(base), base)
+                if base_level != result.level:
+                    raise BreakdownError(f"a run of {base_level}, not of {result.level}")
+                baseline = breakdown(base, base_lane, "--baseline-lane")
             except BreakdownError as error:
-                raise BreakdownError(f"baseline {arguments.baseline}: {error}")
-            if baseline.level != result.level:
-                raise BreakdownError(f"the baseline {arguments.baseline} is a run of {baseline.level}, "
-                                     f"not of {result.level}")
+                raise BreakdownError(f"baseline {base}: {error}")
     except BreakdownError as error:
         print(f"FAIL power breakdown: {error}")
         return 1
