@@ -4,7 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 lane=${POWER_LANE_DIR:-build/signoff/tru_lane}
-top=${POWER_TOP_DIR:-build/signoff/tru}
+# An empty POWER_TOP_DIR runs the lane's cases alone, for a lane whose top has no run yet. The script then
+# fails, because the top's cases did not run.
+top=${POWER_TOP_DIR-build/signoff/tru}
 scratch=${POWER_SCRATCH:-build/power/bad}
 rm -rf "$scratch"
 mkdir -p "$scratch"
@@ -41,11 +43,12 @@ made() {
   fi
 }
 
-# copy_run SOURCE NAME: a folder of links to the run's report and power files, in which a case replaces one
+# copy_run SOURCE NAME: a folder of links to the run's report, power and activity files, in which a case replaces one
 copy_run() {
   local copy=$scratch/$2
-  mkdir -p "$copy/power"
+  mkdir -p "$copy/power" "$copy/activity"
   ln -s "$(realpath "$1/report.json")" "$copy/report.json"
+  ln -s "$(realpath "$1/activity/activity.tcl")" "$copy/activity/activity.tcl"
   for file in "$1"/power/*; do
     ln -s "$(realpath "$file")" "$copy/power/$(basename "$file")"
   done
@@ -54,12 +57,12 @@ copy_run() {
 
 # The untouched runs must pass, or the cases below prove nothing.
 if ! breakdown "$lane" > "$scratch/good_lane.log" 2>&1 ||
-   ! breakdown "$top" --lane "$lane" > "$scratch/good_top.log" 2>&1; then
+   { [ -n "$top" ] && ! breakdown "$top" --lane "$lane" > "$scratch/good_top.log" 2>&1; }; then
   echo "the untouched runs fail the breakdown:"
   grep -h '^FAIL' "$scratch"/good_*.log
   exit 1
 fi
-echo "the untouched runs pass: $lane and $top"
+echo "the untouched runs pass: $lane${top:+ and $top}"
 
 # A power figure that is not a number
 copy=$(copy_run "$lane" unparsable)
@@ -92,6 +95,28 @@ copy=$(copy_run "$lane" no-liberty)
 rm "$copy"/power/macro*.lib
 expect_failure no-liberty '^FAIL power breakdown: fakeregfile_\w+ is neither a kit cell nor a macro' breakdown "$copy"
 
+# The activity file missing, and one register-file clock pin missing from it
+copy=$(copy_run "$lane" no-activity)
+rm "$copy/activity/activity.tcl"
+expect_failure no-activity '^FAIL power breakdown: missing input .*activity/activity.tcl' breakdown "$copy"
+
+copy=$(copy_run "$lane" no-pin-rate)
+rm "$copy/activity/activity.tcl"
+grep -vF 'activity(u_slice.g_bank\[3\].u_ram.u_macro.wclk)' "$lane/activity/activity.tcl" \
+  > "$copy/activity/activity.tcl"
+made "$lane/activity/activity.tcl" "$copy/activity/activity.tcl" no-pin-rate &&
+  expect_failure no-pin-rate '^FAIL power breakdown: .*: no toggle rate for u_slice.g_bank\[3\].u_ram.u_macro.wclk$' \
+    breakdown "$copy"
+
+# A latch of the kit, which no family takes
+copy=$(copy_run "$lane" unknown-family)
+rm "$copy/power/instances.tsv"
+awk 'BEGIN { FS = OFS = "\t" } !done && $2 ~ /^SDFH/ { sub(/^SDFHx[0-9]+/, "DHLx1", $2); done = 1 } { print }' \
+  "$lane/power/instances.tsv" > "$copy/power/instances.tsv"
+made "$lane/power/instances.tsv" "$copy/power/instances.tsv" unknown-family &&
+  expect_failure unknown-family '^FAIL power breakdown: .*: DHLx1_ASAP7_75t_[A-Z]+ is a kit cell of no family' \
+    breakdown "$copy"
+
 # A hold buffer under a name that no rule knows
 copy=$(copy_run "$lane" unknown-name)
 rm "$copy/power/instances.tsv"
@@ -114,6 +139,10 @@ EOF
 expect_failure total '^FAIL power breakdown: does not reconcile .*cell kinds [0-9.]+ mW against power_mw' \
   breakdown "$copy"
 
+# A baseline gets the same checks
+expect_failure baseline-total '^FAIL power breakdown: baseline .*: does not reconcile .*cell kinds' \
+  breakdown "$lane" --baseline "$copy"
+
 # One scan flop drawing 1 mW more than the report's totals allow
 copy=$(copy_run "$lane" flop)
 rm "$copy/power/instances.tsv"
@@ -126,6 +155,11 @@ made "$lane/power/instances.tsv" "$copy/power/instances.tsv" flop &&
     breakdown "$copy"
 
 # The top against a lane run of another power, and without any lane run
+if [ -z "$top" ]; then
+  echo "power breakdown bad inputs: $caught caught, $missed missed, the top's cases not run for want of a top run"
+  exit 1
+fi
+
 copy=$(copy_run "$lane" other-lane)
 rm "$copy/report.json"
 sed 's/"power_mw": [0-9][0-9.]*/"power_mw": 180.0/' "$lane/report.json" > "$copy/report.json"
@@ -134,6 +168,10 @@ made "$lane/report.json" "$copy/report.json" other-lane &&
     breakdown "$top" --lane "$copy"
 
 expect_failure no-lane '^FAIL power breakdown: tru_lane is a hardened partition' breakdown "$top"
+
+# A baseline of the other level
+expect_failure baseline-level '^FAIL power breakdown: baseline .*: a run of tru, not of tru_lane' \
+  breakdown "$lane" --baseline "$top"
 
 echo "power breakdown bad inputs: $caught caught, $missed missed"
 [ "$missed" -eq 0 ] && [ "$caught" -gt 0 ]
