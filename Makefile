@@ -26,7 +26,8 @@ help:
 	@echo "hand-off: make handoff | handoff-bad-input"
 	@echo "views: make check-models | check-models-bad-input | check-four-copies | check-four-copies-bad-input"
 	@echo "targets: make check-targets | check-targets-bad-input | check-floorplan"
-	@echo "power: make power-breakdown | power-breakdown-bad-input (sign-off runs in POWER_LANE_DIR, POWER_TOP_DIR)"
+	@echo "power: make power-breakdown | power-breakdown-bad-input (sign-off runs in POWER_LANE_DIR, POWER_TOP_DIR,"
+	@echo "       and a baseline to print beside them in POWER_BASE_LANE_DIR, POWER_BASE_TOP_DIR)"
 	@echo "ci:    make ci (every check of a landing)"
 	@echo "release: make release (both levels to GDS, their hand-off views, the sign-off command on each, our own"
 	@echo "         checks, the checks of the views and their comparison with the committed ones); make signoff is"
@@ -48,14 +49,18 @@ check-floorplan:
 	python3 scripts/check_floorplan.py top $(BUILD)/top/5_place.def
 	bash scripts/check_floorplan_fails.sh $(BUILD)/lane/3_3_place.def
 
-# power of the sign-off runs by cell kind and by unit
+# power of the sign-off runs by cell kind and by unit, beside a baseline's if one is given
 POWER_LANE_DIR ?= $(BUILD)/signoff/tru_lane
 POWER_TOP_DIR  ?= $(BUILD)/signoff/tru
+POWER_BASE_LANE_DIR ?=
+POWER_BASE_TOP_DIR  ?=
 
 .PHONY: power-breakdown power-breakdown-bad-input
 power-breakdown:
-	python3 scripts/power_breakdown.py $(POWER_LANE_DIR)
-	python3 scripts/power_breakdown.py $(POWER_TOP_DIR) --lane $(POWER_LANE_DIR)
+	python3 scripts/power_breakdown.py $(POWER_LANE_DIR) $(if $(POWER_BASE_LANE_DIR),--baseline $(POWER_BASE_LANE_DIR))
+	python3 scripts/power_breakdown.py $(POWER_TOP_DIR) --lane $(POWER_LANE_DIR) \
+	  $(if $(POWER_BASE_TOP_DIR),--baseline $(POWER_BASE_TOP_DIR)) \
+	  $(if $(POWER_BASE_LANE_DIR),--baseline-lane $(POWER_BASE_LANE_DIR))
 
 power-breakdown-bad-input:
 	POWER_LANE_DIR=$(POWER_LANE_DIR) POWER_TOP_DIR=$(POWER_TOP_DIR) POWER_SCRATCH=$(BUILD)/power/bad \
