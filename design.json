@@ -4,6 +4,7 @@
     "rtl/tru_pkg.sv",
     "rtl/tru.sv",
     "rtl/tru_lane.sv",
+    "rtl/tru_icg.sv",
     "rtl/tru_pb_ram.sv",
     "rtl/tru_reset_sync.sv",
     "rtl/tru_sync.sv",

@@ -3,6 +3,7 @@
   "files": [
     "rtl/tru_pkg.sv",
     "rtl/tru_lane.sv",
+    "rtl/tru_icg.sv",
     "rtl/tru_pb_ram.sv",
     "rtl/tru_win_ram.sv",
     "rtl/lane/tru_lane_cursor.sv",

@@ -1003,14 +1003,21 @@ When the lane pins were one shape each, the lanes read 32.6 mV (VDD) and
 Clock gating and power
 ======================
 
-Release 1.2 clocks every register and every register-file port on every cycle,
-and the RTL has no clock gates. On the sustained-output workload
-(``+test=workload``) the sign-off power is 193.8 mW a lane and 1,579 mW for the
-block. Almost all of it is clock, and most of that lands on the register
-files' clock pins, which toggle whether or not the port is used. The next
-release gates each register-file port clock with that port's access, and the
-clock of each register group that loads rarely enough for a gate to pay for
-itself. This section plans that change from measured activity.
+Release 1.2 clocks every register and every register-file port on every cycle.
+On the sustained-output workload (``+test=workload``) its sign-off power is
+193.8 mW a lane and 1,579 mW for the block. Almost all of it is clock, and most
+of that lands on the register files' clock pins, which toggle whether or not
+the port is used. This section plans clock gating from measured activity: each
+register-file port clock gated with that port's access, and the clock of each
+register group that loads rarely enough for a gate to pay for itself.
+
+The gating is built in two steps. The first, for release 1.3, gates the 32
+register-file port clocks of each lane, each with its port's own enable, which
+alone brings the prediction under both targets (see Predicted power). The
+register groups of the tables below are the second step and are not yet in
+the RTL. The targets are a lane at most 100 mW and the block at most 850 mW on
+the workload, entered as goals on ``power_mw`` in both levels' sign-off
+configurations.
 
 Where the power goes
 --------------------
@@ -1376,9 +1383,12 @@ Every gate is one instance of the project's wrapper ``tru_icg``, one module
 that holds the kit's integrated clock-gating cell ``ICGx1_ASAP7_75t_R``. Its
 test enable (``SE``) is driven by ``scan_en``, so in ``shift`` every gate is
 open and every flop shifts. The RTL instantiates the wrapper, and synthesis
-infers no gates of its own. The synthesis script now bars ``ICG*`` cells, so
-the change must let the wrapper's instance through (kept and not touched)
-while still barring inference.
+infers no gates of its own: the synthesis script bars ``ICG*`` cells from
+mapping, which leaves an instantiated cell as it is. The register-file wrappers
+``tru_pb_ram`` and ``tru_win_ram`` hold one gate for each port, enabled by the
+port's own enable (``write_enable``, ``read_enable``), so a port's clock pin
+sees an edge exactly in the cycles where the port is used. The layout flow may
+size a gate up within the same cell family.
 
 The register files have no scan flops. In ``shift`` their port gates are open
 too, so the macros see every clock edge with whatever enables the shifting
@@ -1401,11 +1411,13 @@ it has less than a period. We keep every enable path short:
 * The enable comes from a register, or from a register through one small
   decode (``fill_valid`` and ``fill_entry``, ``batch_valid`` and ``tail``,
   ``in_valid`` and ``write_pointer``).
-* The page buffer's ports use registered enables. ``return_valid`` replaces
-  ``return_write`` for the write gate (it differs only on a duplicate return,
-  which the macro's own ``wen_in`` still blocks), and a new flop computes the
-  read gate's enable a cycle ahead, because ``read_issue`` passes a 128-to-1
-  select and a 32-bit compare.
+* The register-file port gates take the port's enable, the same net as the
+  macro's ``wen_in`` or ``ren_in``. These paths had 60 ps or more of slack at
+  the macro pins in release 1.2 at SS, against the macro's 50 ps setup. On the
+  first gated lane layout the worst gate enable has +47.5 ps at SS (a page
+  buffer read gate, whose ``read_issue`` passes a 128-to-1 select and a 32-bit
+  compare) and at least +89.9 ps of hold at FF. Should it run short, a flop
+  can compute the read enable a cycle ahead.
 * Each gate is placed next to its sinks.
 
 Three planned enables come from lane ports: ``mrsp_valid`` (return input
@@ -1423,9 +1435,8 @@ interface specification, section Appendix: partition interface, gives
 does. The monitors count these changes outside the new enables, and the
 testbench and the equivalence of the netlist with the new RTL cover the rest.
 
-The rates in the tables are those of the exact enables. Where a gate takes a
-registered superset, such as the page buffer's ports, its rate is a little
-higher.
+The rates in the tables are those of the exact enables, which the
+register-file port gates take.
 
 Clock tree
 ----------
@@ -1435,8 +1446,12 @@ in its own tree from its clock pin, and the top's gates hang under the short
 trees that leave the H-tree nodes for the strips. The H-tree and its tap
 arrivals do not change.
 
-Within a lane, each gate is a node of the lane tree. The tree is balanced to
-the gated flops and macro pins through the gate, so the gate's delay comes out
+The register-file port gates take the place of the buffer that each register
+file had in release 1.2. Each gate sits beside its clock pin and is fed from
+the net above the nearest leaf buffer of the lane tree, so that the macro sees
+its edge about when the flops do. The tree builder never sees the gates or the
+macros. For the register groups of the second step, each gate is a node of the
+lane tree, which is balanced to the gated flops through the gate, so the gate's delay comes out
 of the lane tree's 300 ps and the insertion limit of 640 ps is unchanged. The
 tree step may clone a gate with many sinks (the line queue's entries of 512
 flops, the FIFO's of 521) into copies on the same enable, each near its own
@@ -1501,10 +1516,18 @@ estimates until the macro has a model with power
 by access. The sign-off run of the gated design, with its own activity, will
 replace them.
 
+The first step gates the register-file ports alone. Its prediction keeps the
+flops, buffers and logic at 25.2 mW, so a lane comes to about 84.9 mW in lane 0
+(11.7 + 48.0 + 25.2) and 90.2 mW in lane 3. The sign-off power of the block
+counts each lane with the lane's own run, which carries lane 0's activity, so
+the block comes to about 8 x 84.9 + 29.4 = 709 mW. Both are estimates for the
+same reason.
+
 Memories and synchronizers
 ==========================
 
-Both sit behind wrappers. The RTL has no clock gates.
+Both sit behind wrappers, as do the clock gates (``tru_icg``, section Clock
+gating and power).
 
 .. list-table::
    :header-rows: 1
@@ -1632,3 +1655,12 @@ after a flush, to another run. The cursor then took a row of a later line as
 the next line's row and read a wrong word (the case ``prefetch_flush``, run by
 ``test=review_r6``). The flag
 is now cleared while the previous entry is arriving.
+
+Release 1.3 adds clock gates, for power. The sign-off power report of release
+1.2 put 120.6 mW of a lane's 193.8 mW on the register files' clock pins, which
+toggle in every cycle while the page buffer's ports are used in 1.9% of the
+workload's cycles and the window slice's in about 17.5% (section Clock gating
+and power). Each register-file wrapper now clocks each port through a
+``tru_icg`` gate enabled by that port's own enable, with ``scan_en`` on its test
+enable. No register and no port changes its value in any cycle: a port whose
+enable is low did nothing on its clock edge before.

@@ -3,7 +3,7 @@
 LANE_DIR := $(BUILD)/lane
 LANE_STAMPS := $(LANE_DIR)/stamps
 
-LANE_RTL := rtl/tru_pkg.sv rtl/tru_sync.sv rtl/tru_reset_sync.sv rtl/tru_pb_ram.sv rtl/tru_win_ram.sv \
+LANE_RTL := rtl/tru_pkg.sv rtl/tru_sync.sv rtl/tru_reset_sync.sv rtl/tru_icg.sv rtl/tru_pb_ram.sv rtl/tru_win_ram.sv \
             $(sort $(wildcard rtl/lane/*.sv)) rtl/tru_lane.sv
 LANE_SDC := constraints/tru_lane_func.sdc
 LANE_MACROS := fakeregfile_128x64 fakeregfile_64x64

@@ -50,7 +50,7 @@ module tru_lane
   assign scan_out = '0;
 
   logic unused_scan;
-  assign unused_scan = ^{scan_en, scan_in};
+  assign unused_scan = ^scan_in;
 
   // reset and configuration registers
   logic              rst_n_q;
@@ -155,6 +155,7 @@ module tru_lane
     .QUEUE_LINES (QUEUE_LINES)
   ) u_pbuf (
     .clk          (clk),
+    .scan_en      (scan_en),
     .reset        (reset),
     .check_enable (checking),
     .start        (start),
@@ -281,6 +282,7 @@ module tru_lane
 
   tru_lane_slice u_slice (
     .clk          (clk),
+    .scan_en      (scan_en),
     .reset        (reset),
     .check_enable (checking),
     .value_write  (value_write),

@@ -1,6 +1,7 @@
 // Window-slice bank: 64 slots of 64 bits, one write and one read port
 module tru_win_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        check_enable,
   input  logic        write_enable,
   input  logic [5:0]  write_addr,
@@ -10,13 +11,31 @@ module tru_win_ram (
   output logic [63:0] read_data
 );
 
+  // port clocks, each open only in the cycles that use its port
+  logic write_clk;
+  logic read_clk;
+
+  tru_icg u_write_gate (
+    .clk       (clk),
+    .enable    (write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  tru_icg u_read_gate (
+    .clk       (clk),
+    .enable    (read_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_addr),
     .wdata_in  (write_data),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_addr),
     .rdata_out (read_data)

@@ -10,6 +10,7 @@ module tru_lane_pbuf
 )
 (
   input  logic                               clk,
+  input  logic                               scan_en,
   input  logic                               reset,
   input  logic                               check_enable,
   input  logic                               start,
@@ -117,6 +118,7 @@ module tru_lane_pbuf
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     tru_pb_ram u_ram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .check_enable (check_enable),
       .write_enable (return_write),
       .write_addr   (return_tag),

@@ -3,6 +3,7 @@ module tru_lane_slice
   import tru_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        scan_en,
   input  logic                        reset,
   input  logic                        check_enable,
 
@@ -64,6 +65,7 @@ module tru_lane_slice
 
     tru_win_ram u_ram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .check_enable (check_enable),
       .write_enable (write_enable),
       .write_addr   (write_addr),
