@@ -8,7 +8,7 @@ VERILATOR     ?= verilator
 bench_json    = python3 -c 'import json,sys; d=json.load(open("design.json")); print(*eval(sys.argv[1]), sep="\n")'
 BENCH_RTL     = $(shell $(bench_json) 'd["files"]')
 BENCH_TB      = $(shell $(bench_json) 'd["bench"]["files"]')
-BENCH_MACROS  = rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_64x64.v
+BENCH_MACROS  = rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_64x64.v tests/models/ICGx1_ASAP7_75t_R.v
 BENCH_RUNS    = $(shell $(bench_json) '[r.replace(" ", ",") for r in d["bench"]["plusargs"]]')
 BENCH_BIN     = $(BENCH_DIR)/obj/Vtru_tb
 

@@ -46,7 +46,9 @@ fi
 python3 tools/equiv_netlist.py "$netlist" "$work/in/net.v" "${netlist_options[@]}"
 
 # reference
-ref_options=(--top "$EQ_TOP" "${box_options[@]}" -o "$work/in/ref.v" --findings "$work/in/ref.findings")
+# The RTL instantiates the kit's clock-gating cell, which the reference takes from the slow RVT library.
+ref_options=(--top "$EQ_TOP" "${box_options[@]}" --lib "$(realpath "$PLATFORM_DIR")/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
+             -o "$work/in/ref.v" --findings "$work/in/ref.findings")
 for port in $EQ_SCAN_OUT; do
   ref_options+=(--remove-port "$port")
 done

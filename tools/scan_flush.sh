@@ -48,7 +48,7 @@ for chain in range(4):
             chained.add(name)
             length += 1
             net = connections["SI"]
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINV")):
             inverters += 1
             net = connections["A"]
         elif cell.startswith(("BUF", "HB")):

@@ -98,8 +98,8 @@ for cell, name, connections in top.instances:
 
 top_flops = [name for cell, name, _ in top.instances if cell.startswith("SDF")]
 lane_flops = [name for cell, name, _ in lane.instances if cell.startswith("SDF")]
-plain_flops = [name for cell, name, _ in top.instances if cell.startswith(("DFF", "DHL", "DLL", "ICG"))]
-lane_plain = [name for cell, name, _ in lane.instances if cell.startswith(("DFF", "DHL", "DLL", "ICG"))]
+plain_flops = [name for cell, name, _ in top.instances if cell.startswith(("DFF", "DHL", "DLL"))]
+lane_plain = [name for cell, name, _ in lane.instances if cell.startswith(("DFF", "DHL", "DLL"))]
 if len(lane_pins) != 8:
     sys.exit("%d instances of %s in %s, expected 8" % (len(lane_pins), lane.name, top.name))
 
@@ -257,7 +257,7 @@ PLUSARGS=""
 while read chain length inverters buffers invert clock lanes; do
   if [ "$chain" = flops ]; then
     echo "scan flops: $length in the top, $inverters in each of $buffers lanes, $invert in all"
-    echo "flops off the chains: $clock in the top, $lanes in each lane"
+    echo "flops and latches off the chains, clock gates aside: $clock in the top, $lanes in each lane"
     continue
   fi
   printf '%5s  %5s  %9s  %7s  %-8s  %-5s  %s\n' $chain $length $inverters $buffers \

@@ -11,7 +11,7 @@ PATCH_DIR=${PATCH_DIR:-}
 mkdir -p "$BUILD_DIR"
 list="$BUILD_DIR/files.f"
 python3 -c 'import json; print(*json.load(open("design.json"))["files"], sep="\n")' > "$list"
-printf '%s\n' rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_64x64.v tb/tru_xcheck_tb.sv >> "$list"
+printf '%s\n' rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_64x64.v tests/models/ICGx1_ASAP7_75t_R.v tb/tru_xcheck_tb.sv >> "$list"
 
 if [ -n "$PATCH_DIR" ]; then
   for patched in "$PATCH_DIR"/*.sv; do
