@@ -49,3 +49,23 @@ proc report_flavours {report} {
   }
   close $file
 }
+
+# Enable paths into the clock gates, a class of their own: the gate's clock comes earlier than its sinks'
+proc report_gate_enables {report corners} {
+  set enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"]
+  set file [open $report a]
+  puts $file "\nclock-gate enables: [llength $enables] pins"
+  close $file
+  if {[llength $enables] == 0} {
+    return
+  }
+  foreach corner $corners {
+    set file [open $report a]
+    foreach delay {max min} {
+      set path [find_timing_paths -to $enables -path_delay $delay -corner $corner]
+      puts $file [format "corner %s gate enable %s slack %.1f at %s" $corner $delay [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+    close $file
+  }
+}

@@ -15,14 +15,15 @@ set reports $::env(LANE_DIR)/reports
 file mkdir $reports
 
 # The tree builder would give the sixteen register files a tree of their own, clocked well before the flops
-# beside them. Their clock pins leave the net here and join the register tree afterwards.
-set bank_clock_pins {}
+# beside them. Their port gates leave the clock net here and join the register tree afterwards.
+set bank_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  foreach pin {wclk rclk} {
-    set iterm [$inst findITerm $pin]
-    lappend bank_clock_pins $iterm
-    $iterm disconnect
+  foreach pin {rclk wclk} {
+    set gate [[[$inst findITerm $pin] getNet] getFirstOutput]
+    set clock_pin [[$gate getInst] findITerm CLK]
+    lappend bank_gates [list $inst $pin $clock_pin]
+    $clock_pin disconnect
   }
 }
 
@@ -34,10 +35,9 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -max_skew 40
 
-# Each register file gets a buffer of its own beside its clock pins, fed from the net above the nearest leaf
-# buffer, so that it sees its clock about when the flops do. Hung on a leaf directly, the banks came 30 ps
-# after the flops, and on the net above without a buffer the long branches broke the slew limit. The two
-# clock pins of a bank load 50 fF, which takes the largest buffer of the tree.
+# Each port gate of a register file sits beside its clock pin and is fed from the net above the nearest leaf
+# buffer, so that the register file sees its clock about when the flops do. Hung on a leaf directly, the
+# banks came 30 ps after the flops. One pin loads 25 fF, which the largest gate drives with a short wire.
 set leaves {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -48,9 +48,10 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL"} continue
   dict set leaves [$net getName] [lrange [[$driver getInst] getLocation] 0 1]
 }
-set bank_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-foreach {read_clock write_clock} $bank_clock_pins {
-  lassign [$read_clock getAvgXY] found pin_x pin_y
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+foreach entry $bank_gates {
+  lassign $entry bank pin clock_pin
+  lassign [[$bank findITerm $pin] getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e18
   dict for {name place} $leaves {
@@ -61,20 +62,16 @@ foreach {read_clock write_clock} $bank_clock_pins {
     }
   }
   set leaf_buffer [[[$block findNet $best] getFirstOutput] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
-  set bank [[$read_clock getInst] getName]
-  set buffer [odb::dbInst_create $block $bank_buffer_master ${bank}_clock_buffer]
-  set bank_net [odb::dbNet_create $block ${bank}_clock]
-  $bank_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $bank_net
-  $read_clock connect $bank_net
-  $write_clock connect $bank_net
-  $buffer setLocation [expr {$pin_x - 2000}] [expr {$pin_y - 500}]
-  $buffer setPlacementStatus PLACED
+  set gate [$clock_pin getInst]
+  $gate swapMaster $gate_master
+  [[$bank findITerm $pin] getNet] setSigType CLOCK
+  $clock_pin connect [[$leaf_buffer findITerm A] getNet]
+  $gate setLocation [expr {$pin_x - 2000}] [expr {$pin_y - 500}]
+  $gate setPlacementStatus PLACED
 }
 global_connect
-puts "clock tree: [dict size $leaves] leaf nets, [expr {[llength $bank_clock_pins] / 2}] register files with a buffer each"
+puts "clock tree: [dict size $leaves] leaf nets, [llength $bank_gates] register-file port gates"
+
 detailed_placement
 
 # The SDC is read again so that the port delays count from the mean arrival at the flops.
@@ -123,6 +120,7 @@ report_worst_slack -max > $timing
 report_tns >> $timing
 report_worst_slack -min >> $timing
 report_corner_timing $timing {ss ff}
+report_gate_enables $timing {ss ff}
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 report_checks -path_delay max -group_path_count 5 -fields {fanout} -digits 1 > $reports/cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/cts_hold_paths.rpt

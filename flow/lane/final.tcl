@@ -50,6 +50,7 @@ report_worst_slack -max > $timing
 report_tns >> $timing
 report_worst_slack -min >> $timing
 report_corner_timing $timing {ss ff}
+report_gate_enables $timing {ss ff}
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 report_design_area >> $timing
 report_flavours $timing

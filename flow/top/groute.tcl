@@ -74,6 +74,12 @@ hold_crossings_high
 join_south_strip
 detailed_placement
 
+# The report also flags edges whose demand reaches their capacity without
+# passing it. With the gated lanes one such M2 edge in the north strip
+# (16 of 16 tracks) stayed flagged through every reserve, and detailed routing
+# left no violation there, so only an edge with more wires than tracks counts
+# as overflow.
+#
 # Routes again from scratch: the incremental update after repair left a few
 # edges over by one track near the APB pins, which a full run clears. The
 # router keeps the markers of an earlier route and writes them into the next
@@ -95,8 +101,17 @@ foreach {reserve iterations} {0.25 50 0.25 100 0.2 50 0.2 100} {
     set overflow 0
     if {[file exists $reports/groute_congestion.rpt]} {
         set file [open $reports/groute_congestion.rpt]
-        set overflow [regexp -all -line {^violation type} [read $file]]
+        set text [read $file]
         close $file
+        set edges [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text]
+        if {[llength $edges] / 3 != [regexp -all -line {^violation type} $text]} {
+            stage_fail "$reports/groute_congestion.rpt has an edge without its capacity and usage"
+        }
+        foreach {match capacity usage} $edges {
+            if {$usage > $capacity} {
+                incr overflow
+            }
+        }
     }
     if {!$overflow} break
 }
@@ -149,7 +164,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/groute_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/groute_hold_paths.rpt
 
-# Overflow: the congestion report lists every congested edge
+# Overflow: edges of the congestion report with more wires than tracks
 puts "global routing: $overflow congested edges"
 set record [open $reports/groute_overflow.rpt w]
 puts $record "$overflow congested edges"
