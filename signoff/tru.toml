@@ -114,3 +114,9 @@ built = "build/handoff/tru_*.sdc"
 [[rebuilt]]
 committed = "views/htree/taps.rpt"
 built = "build/handoff/htree/taps.rpt"
+
+# Power of the whole block on the sustained-output workload, each lane counted with its own run
+# (specification, section Clock gating and power)
+[[goal]]
+figure = "power_mw"
+max = 850

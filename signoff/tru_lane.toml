@@ -90,3 +90,9 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# Power on the sustained-output workload with the register-file ports gated (specification, section Clock
+# gating and power)
+[[goal]]
+figure = "power_mw"
+max = 100
