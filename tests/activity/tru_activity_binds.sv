@@ -1,8 +1,9 @@
 // Activity monitors of the sustained workload, bound beside the design
 
 // register-file ports
-bind fakeregfile_128x64 tru_activity_ram u_activity (.wclk(wclk), .wen_in(wen_in), .rclk(rclk), .ren_in(ren_in));
-bind fakeregfile_64x64 tru_activity_ram u_activity (.wclk(wclk), .wen_in(wen_in), .rclk(rclk), .ren_in(ren_in));
+// The monitors count against the free clock, since the ports' own clocks are gated by their enables.
+bind tru_pb_ram tru_activity_ram u_activity (.wclk(clk), .wen_in(write_enable), .rclk(clk), .ren_in(read_enable));
+bind tru_win_ram tru_activity_ram u_activity (.wclk(clk), .wen_in(write_enable), .rclk(clk), .ren_in(read_enable));
 
 // lane ports and configuration
 bind tru_lane tru_activity_group #(
