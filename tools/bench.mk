@@ -89,7 +89,8 @@ activity:
 	$(ACTIVITY_SIM) -f $(ACTIVITY_DIR)/files.f --cache $(ACTIVITY_DIR)/cache > $(ACTIVITY_DIR)/workload.log 2>&1 || \
 	  (tail -20 $(ACTIVITY_DIR)/workload.log; exit 1)
 	python3 tests/activity/rates.py $(ACTIVITY_DIR)/workload.log --tsv $(ACTIVITY_DIR)/rates.tsv \
-	  --check $(ACTIVITY_CASE) $(ACTIVITY_DIR)/workload.log | tee $(ACTIVITY_DIR)/rates.txt
+	  --check $(ACTIVITY_CASE) $(ACTIVITY_DIR)/workload.log > $(ACTIVITY_DIR)/rates.txt; \
+	  status=$$?; cat $(ACTIVITY_DIR)/rates.txt; exit $$status
 
 # the same run with lane 3's retire output enable forced high; the check of the counts must fail on it
 activity-bad-input:
