@@ -417,3 +417,14 @@ signal wires.
      - 0
      - lane 6,996, top 8,319
      - `Power of release 1.2 <2026-12-24_power_baseline_1_2.rst>`_
+   * - register-file port gates in both levels, working build, 15:17 UTC: lane power 84.6 mW (partial sign-off),
+       top hold buffers 6.91% from the return inputs, one north-strip edge flagged at full capacity
+     - both
+     - final
+     - lane +10.6 (flow), top +0.8 (flow)
+     - 0
+     - lane +2.0 (sign-off slack check), top +5.3 (flow)
+     - 0
+     - 0
+     - lane 7,045, top 8,424
+     - `Register-file port gates in the layout <2026-12-24_gated_layout.rst>`_
