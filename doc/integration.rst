@@ -112,7 +112,8 @@ inside the block.
 
 The insertion from the ``clk`` pin to the flops and register-file clock pins,
 measured on the routed block with extracted wires and no driving cell at the
-pin (``make handoff`` in the release build of version 1.2, commit 1da4f64, files ``insertion_*.txt``):
+pin (``make handoff`` on the build of commit 4745688, with the register-file port gates, files
+``insertion_*.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -123,17 +124,17 @@ pin (``make handoff`` in the release build of version 1.2, commit 1da4f64, files
      - Least
      - Most
    * - SS
-     - 415.1 ps
-     - 401.3 ps
-     - 438.2 ps
+     - 411.1 ps
+     - 398.9 ps
+     - 440.4 ps
    * - TT
-     - 325.8 ps
+     - 322.5 ps
      - 313.3 ps
-     - 345.4 ps
+     - 344.1 ps
    * - FF
-     - 277.5 ps
-     - 264.4 ps
-     - 299.3 ps
+     - 274.6 ps
+     - 264.2 ps
+     - 291.8 ps
 
 The accelerator's tree should deliver its edge at the ``clk`` pin that much
 earlier than at the scan engine's and join unit's registers, using the mean.
@@ -235,6 +236,11 @@ Each register-file macro is taken at 3 mW, because the macro model has no
 power data, so the block's power figures are estimates until the macro gets a
 power model.
 
+From this commit on, each register-file port is clocked through a clock gate
+on its own enable (specification, section Clock gating and power). The gates'
+test enable is ``scan_en``, so with ``scan_en`` high every gate is open and
+the register files see every edge, as before.
+
 Hand-off views
 ==============
 
@@ -315,7 +321,7 @@ The models carry the clock insertion of ``clk`` and ``pclk`` as clock tree
 path arcs, and the insertion reports give the same measurement over the
 registers, for example::
 
-   clock insertion SS: mean 415.1 ps, min 401.3 ps, max 438.2 ps over 79387 clock pins (flops and register files)
+   clock insertion SS: mean 411.1 ps, min 398.9 ps, max 440.4 ps over 79387 clock pins (flops and register files)
 
 The accelerator's tree should balance against the mean. The models leave out
 the exceptions given with ``-to`` or ``-through``, which are the bounds on
@@ -324,8 +330,8 @@ can read tighter than the block's own timing. The register files have a
 typical view only, so every figure that passes through them is an estimate.
 
 ``make check-models`` compares the models at SS and FF with flat timing of
-the routed block, per port group, within 2 ps or 2%. In the release build of
-version 1.2 all 56 figures agreed within 0.7 ps. The models leave these out, and the accelerator's
+the routed block, per port group, within 2 ps or 2%. On the build of commit
+4745688 all 56 figures agreed within 0.9 ps. The models leave these out, and the accelerator's
 timing must allow for them:
 
 * The clock-to-output arcs carry no derate, so the accelerator's 5% OCV cell
@@ -335,8 +341,8 @@ timing must allow for them:
   be propagated. With ideal clocks the timer takes the insertion off.
 * No clock uncertainty is in the arcs.
 * An output pin's capacitance includes the wire inside the block.
-* ``rst_n`` and ``presetn`` get a clocked setup arc (+27.9 ps and -113.7 ps
-  at SS in the release build of version 1.2) that the block's own constraints do not ask for, since both are
+* ``rst_n`` and ``presetn`` get a clocked setup arc (-331.0 ps and -111.4 ps
+  at SS on the build of commit 4745688) that the block's own constraints do not ask for, since both are
   synchronized inside.
 * The models are of the functional mode only. ``scan_en`` has no arcs, and
   ``paddr[1:0]`` have none because the register decode ignores them.
@@ -354,8 +360,8 @@ register-file derates from the lane's constraints, because they are read on
 the whole block. Where the block is timed from its Liberty model, the
 reference register lies inside the model, and a budget counts from the mean
 arrival that the header gives for the corner. For example, on the current
-layout the header of ``tru_func.sdc`` gives 413.4 ps at SS, so the row-ID
-inputs may then arrive up to 250 + 413.4 = 663.4 ps after the edge at the
+layout the header of ``tru_func.sdc`` gives 407.9 ps at SS, so the row-ID
+inputs may then arrive up to 250 + 407.9 = 657.9 ps after the edge at the
 ``clk`` pin.
 
 Parasitics
