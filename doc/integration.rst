@@ -236,7 +236,7 @@ Each register-file macro is taken at 3 mW, because the macro model has no
 power data, so the block's power figures are estimates until the macro gets a
 power model.
 
-From this commit on, each register-file port is clocked through a clock gate
+Each register-file port is clocked through a clock gate
 on its own enable (specification, section Clock gating and power). The gates'
 test enable is ``scan_en``, so with ``scan_en`` high every gate is open and
 the register files see every edge, as before.
