@@ -24,7 +24,7 @@ SCAN_CHAINS = {"lane": 4, "top": 36}
 FILL_OR_DECAP = re.compile(r"^(FILLER|DECAP|FILLERxp)", re.I)
 TAP = re.compile(r"^TAPCELL", re.I)
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "CLK_O", "GCLK"}
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)", re.I)
+PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)", re.I)
 
 # Pin sides: the first matching pattern gives the edge.
 PIN_SIDES = {

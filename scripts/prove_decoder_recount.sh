@@ -68,6 +68,7 @@ module recount_miter
     .QUEUE_LINES (QUEUE_LINES)
   ) u_pbuf (
     .clk          (clk),
+    .scan_en      (1'b0),
     .reset        (reset),
     .check_enable (1'b0),
     .start        (start),
@@ -180,6 +181,15 @@ module fakeregfile_128x64 (
   output [63:0] rdata_out
 );
 endmodule
+
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+endmodule
 EOF
 
 # miter to AIGER, every register starting at 0 as in the mutant draw's own proofs
@@ -187,7 +197,7 @@ EOF
 # reset as undefined.
 cat > "$scratch/miter.ys" <<EOF
 read_verilog -sv -lib $scratch/boxes.v
-read_slang --top recount_miter -Irtl rtl/tru_pkg.sv rtl/tru_pb_ram.sv rtl/lane/tru_lane_pbuf.sv rtl/lane/tru_lane_decoder.sv $scratch/mutant.sv $scratch/miter.sv
+read_slang --top recount_miter -Irtl rtl/tru_pkg.sv rtl/tru_icg.sv rtl/tru_pb_ram.sv rtl/lane/tru_lane_pbuf.sv rtl/lane/tru_lane_decoder.sv $scratch/mutant.sv $scratch/miter.sv
 hierarchy -top recount_miter
 proc
 flatten

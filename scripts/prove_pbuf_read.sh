@@ -53,6 +53,7 @@ module pbuf_miter
     .QUEUE_LINES (QUEUE_LINES)
   ) u_original (
     .clk          (clk),
+    .scan_en      (1'b0),
     .reset        (reset),
     .check_enable (1'b0),
     .start        (start),
@@ -72,6 +73,7 @@ module pbuf_miter
     .QUEUE_LINES (QUEUE_LINES)
   ) u_mutant (
     .clk          (clk),
+    .scan_en      (1'b0),
     .reset        (reset),
     .check_enable (1'b0),
     .start        (start),
@@ -132,10 +134,24 @@ module fakeregfile_128x64 (
 endmodule
 EOF
 
+# The proof's registers all take one clock, so the port gates reduce to their clock input. Each gate's enable
+# is its port's own enable, which the macro model reads as well.
+cat > "$scratch/gate.v" <<'EOF'
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+  assign GCLK = CLK;
+endmodule
+EOF
+
 # miter to AIGER, every register starting at 0 as in the mutant draw's own proofs
 {
   echo "read_verilog $scratch/macro.v"
-  echo "read_slang --top pbuf_miter -Irtl rtl/tru_pkg.sv rtl/tru_pb_ram.sv rtl/lane/tru_lane_pbuf.sv $scratch/mutant.sv $scratch/miter.sv"
+  echo "read_verilog $scratch/gate.v"
+  echo "read_slang --top pbuf_miter -Irtl rtl/tru_pkg.sv rtl/tru_icg.sv rtl/tru_pb_ram.sv rtl/lane/tru_lane_pbuf.sv $scratch/mutant.sv $scratch/miter.sv"
   echo "hierarchy -top pbuf_miter"
   echo "proc"
   echo "flatten"
