@@ -428,3 +428,14 @@ signal wires.
      - 0
      - lane 7,045, top 8,424
      - `Register-file port gates in the layout <2026-12-24_gated_layout.rst>`_
+   * - release run of the gated design, make release on a clean checkout of 4745688, 17:01 UTC: lane 84.6 mW but
+       gatesim out of time, floorplan check fault, top setup -0.8 ps (partial run)
+     - both
+     - sign-off
+     - lane +20.9, top -0.8 (partial sign-off run)
+     - 0
+     - lane +2.0, top +5.3 (flow)
+     - 0
+     - 0
+     - lane 7,045, top 8,424
+     - `Release run of the gated design <2026-12-24_release_gated.rst>`_
