@@ -1523,6 +1523,10 @@ counts each lane with the lane's own run, which carries lane 0's activity, so
 the block comes to about 8 x 84.9 + 29.4 = 709 mW. Both are estimates for the
 same reason.
 
+The lane's sign-off run of the first gated build read 84.6 mW, with the
+register-file clock pins at 11.7 mW and each port group saving what its rate
+predicted (run record "Power of the gated lane against release 1.2").
+
 Memories and synchronizers
 ==========================
 

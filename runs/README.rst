@@ -439,3 +439,14 @@ signal wires.
      - 0
      - lane 7,045, top 8,424
      - `Release run of the gated design <2026-12-24_release_gated.rst>`_
+   * - power of the gated lane against release 1.2, from the lane's sign-off run of 4745688: 84.6 mW against 193.8,
+       each port group as predicted
+     - lane
+     - sign-off (power report read)
+     - +20.9
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 7,045
+     - `Power of the gated lane <2026-12-24_power_gated_lane.rst>`_
