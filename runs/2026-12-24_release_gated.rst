@@ -42,8 +42,10 @@ The lane's sign-off run met both of its goals, the power among them::
 
 The netlist runs of ``test=errors`` were still printing their streams when the 20 minutes ran out (the seed-1
 log ends at stream 60). The whole gatesim check took 6,792 s against 4,500 s in release 1.2. Part of that is
-the load, and part may be the gated clocks, which a zero-delay netlist simulation settles in extra passes. The
-two have not been told apart yet, so the item stays open. The other figures of the lane: setup +20.9 ps, hold
+the load, and part is the gated clocks: run by hand beside the release run, on the same load, the gated
+lane's final netlist took 1,183 s for ``test=errors`` (seed 1, BENCH PASS) and release 1.2's took 1,017 s, 16%
+less. The lane's sign-off configuration now sets patience 2, so a step may take 40 minutes, and the item stays
+open until a whole run has shown it. The other figures of the lane: setup +20.9 ps, hold
 +2.0 ps, IR drop 0.81%, clock slew 30.1 ps at TT, 39,096 cells, mutants 93.3% (28 of 30) and 95% of control
 (19 of 20), coverage 99.40% of lines.
 

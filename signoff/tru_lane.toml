@@ -1,6 +1,11 @@
 # tru_lane: the column-lane partition, hardened once and placed eight times under tru
 include = "signoff/tru_lane.limits.toml"
 design = "designs/tru_lane.json"
+# Every time-out of the sign-off tools is multiplied by this, at 20 minutes a step. The gated lane's final
+# netlist ran test=errors in 1,183 s beside a release run (release 1.2's netlist in 1,017 s on the same load),
+# and one run in the release run of the gated design passed 20 minutes. Half as much again is 30 minutes, so
+# patience 2 allows 40.
+patience = 2
 
 # lane build folder, for a run on another build: -D lane_dir=FOLDER
 [vars]
