@@ -26,7 +26,7 @@ lane-floorplan  fail              4  the scan-chain walk stopped at a ``CKINVDCx
 top-floorplan   pass              2
 models          pass            149  56 of 56 figures within 2 ps or 2%
 four-copies     pass             78  R0 and MX
-top-signoff     running              started 19:00 UTC, not ended when this record was written
+top-signoff     running              slack failed (-0.8 ps), 21 checks passed by 20:15 UTC, not ended
 ==============  =========  ========  ===========================================================
 
 The lane
@@ -73,5 +73,15 @@ registers of that count a clock of their own through one buffer, which raised th
 but the reroute around the new buffers left the lanes' scan outputs at -1.3 ps in flat timing, so it was not
 kept. The same partial run passed power (the block's goal of 850 mW is judged only in a whole run).
 
-Not done: the top's whole sign-off run had not ended, so its verdict on every other check of this layout is not
-known here.
+The top's whole sign-off run, started 19:00 UTC at a lower priority, had by 20:15 UTC passed 21 checks (lock,
+rebuilt with 8 of 8 committed views equal, placement, size, design, structure, crossings, equiv, parasitics,
+electrical, corners, bench, lvs, grid, rtl, macros, power, coverage, gatesim, ir and routing) and failed slack
+with the same miss::
+
+   fail setup/func/SS: -0.000779 ns (at least 0), u_ctl.sent_valid_q$_DFF_P_/QN to u_ctl.batches[31]$_DFF_P_/D;
+        1 of 30437 endpoints miss, by 0.000779 ns in all
+
+Its power check counts each lane with the 84.56 mW of the lane's run, and the top's own cells draw 29.24 mW in
+its instance report, so the block comes to about 8 x 84.56 + 29.24 = 705.7 mW against the goal of 850 mW. The
+goals check judges that figure only at the end of the run. Its mutants, drc, clocks, sdc, constrained,
+exceptions and goals checks had not ended when this record was written, so its verdict is not known here.
