@@ -1668,3 +1668,13 @@ and power). Each register-file wrapper now clocks each port through a
 ``tru_icg`` gate enabled by that port's own enable, with ``scan_en`` on its test
 enable. No register and no port changes its value in any cycle: a port whose
 enable is low did nothing on its clock edge before.
+
+Release 1.3 also changes the core control's two status counters. The top's
+sign-off run of the gated build missed setup at SS by 0.8 ps on the path from
+``sent_valid_q`` to bit 31 of the batch count, a 32-bit increment that
+synthesis had built as one carry chain from the count enable, with every cell
+already SLVT. Both counters (``TUPLES`` and ``BATCHES``) now count byte by
+byte. A flag per byte is set while that byte reads all ones, so the carry into
+a byte is the count enable ANDed with registered flags. The counts are the
+same in every cycle, which the counter proof (``scripts/prove_counters.sh``)
+shows for every input sequence, and the bench never counts past one byte.

@@ -41,6 +41,8 @@ signoff_step() {
   step pbuf-read-proof bash scripts/prove_pbuf_read.sh drain
   step pbuf-read-proof-always bash scripts/prove_pbuf_read.sh always
   step pbuf-read-proof-bad-input bash scripts/prove_pbuf_read_fails.sh
+  step counter-proof bash scripts/prove_counters.sh
+  step counter-proof-bad-input bash scripts/prove_counters_fails.sh
   step late-line-bad-input bash scripts/late_line_fails.sh ) &
 function_jobs=$!
 
@@ -77,7 +79,7 @@ done
 echo "ci: $passed passed, $failed failed, ${SECONDS} s"
 # A step whose verdict file is missing (a crash, a full disk) counts as failed.
 missing=0
-for name in function lane-function xcheck recount-proof recount-proof-bad-input handshake-proof handshake-proof-bad-input pbuf-read-proof pbuf-read-proof-always pbuf-read-proof-bad-input late-line-bad-input lane-flow lane-scan lane-early lane-equiv equiv-bad-input top-flow top-equiv top-scan flat-timing flat-bad-input targets targets-bad-input lane-floorplan top-floorplan; do
+for name in function lane-function xcheck recount-proof recount-proof-bad-input handshake-proof handshake-proof-bad-input pbuf-read-proof pbuf-read-proof-always pbuf-read-proof-bad-input counter-proof counter-proof-bad-input late-line-bad-input lane-flow lane-scan lane-early lane-equiv equiv-bad-input top-flow top-equiv top-scan flat-timing flat-bad-input targets targets-bad-input lane-floorplan top-floorplan; do
   if ! grep -qx pass "$log_dir/$name.result" 2>/dev/null; then
     echo "no pass from: $name"
     missing=$((missing + 1))

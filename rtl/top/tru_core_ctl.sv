@@ -264,16 +264,41 @@ module tru_core_ctl
   end
 
   // counters
+  // Each counter counts byte by byte. A flag per byte is set while that byte reads all ones, so the carry
+  // into a byte is an AND of registered flags, because a 32-bit carry chain from the count enable missed
+  // setup at SS in the layout.
   logic [31:0] tuples;
   logic [31:0] batches;
+  logic [2:0]  tuples_full;
+  logic [2:0]  batches_full;
+  logic [3:0]  tuples_carry;
+  logic [3:0]  batches_carry;
+
+  always_comb begin
+    tuples_carry[0] = tuple_accept_q;
+    batches_carry[0] = sent_valid_q;
+    for (int b = 1; b < 4; b++) begin
+      tuples_carry[b] = tuples_carry[b-1] && tuples_full[b-1];
+      batches_carry[b] = batches_carry[b-1] && batches_full[b-1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || take_start) begin
       tuples <= '0;
       batches <= '0;
+      tuples_full <= '0;
+      batches_full <= '0;
     end else begin
-      tuples <= tuples + 32'(tuple_accept_q);
-      batches <= batches + 32'(sent_valid_q);
+      for (int b = 0; b < 4; b++) begin
+        if (tuples_carry[b]) tuples[8*b +: 8] <= tuples[8*b +: 8] + 8'd1;
+        if (batches_carry[b]) batches[8*b +: 8] <= batches[8*b +: 8] + 8'd1;
+      end
+
+      for (int b = 0; b < 3; b++) begin
+        if (tuples_carry[b]) tuples_full[b] <= tuples[8*b +: 8] == 8'hfe;
+        if (batches_carry[b]) batches_full[b] <= batches[8*b +: 8] == 8'hfe;
+      end
     end
   end
 
