@@ -143,6 +143,56 @@ foreach name [dict keys $south_members] {
 }
 puts "south strip: [dict size $south_members] cells"
 
+# Retire decision region
+# The specification puts the retire decision in the middle of the north strip.
+# Left free, the placer split the completion counters into two clusters 280 um
+# apart, near the inputs they add, and the decision loop from the nonzero flags
+# back to every counter crossed that gap twice in a cycle (setup -149 ps at
+# placement). The unit's registers, and every gate whose loads are all
+# members, are held in an 80 um wide region at the middle of the strip. Other
+# cells may share it.
+set retire_members [dict create]
+foreach cell [get_cells u_retire.*] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isSequential]} {
+        dict set retire_members [$inst getName] 1
+    }
+}
+set grown 1
+while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $retire_members $name] || [dict exists $south_members $name]} continue
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} continue
+        set loads [driven_instances $inst]
+        if {![llength $loads]} continue
+        set all_retire 1
+        foreach load $loads {
+            if {![dict exists $retire_members $load]} {
+                set all_retire 0
+                break
+            }
+        }
+        if {$all_retire} {
+            dict set retire_members $name 1
+            set grown 1
+        }
+    }
+}
+
+set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set retire_half_width [ord::microns_to_dbu 40]
+set retire_region [odb::dbRegion_create $block retire_decision]
+$retire_region setRegionType INCLUSIVE
+odb::dbBox_create $retire_region [expr {$die_middle - $retire_half_width}] $band_top \
+    [expr {$die_middle + $retire_half_width}] [$die yMax]
+set retire_group [odb::dbGroup_create $retire_region retire_decision]
+foreach name [dict keys $retire_members] {
+    $retire_group addInst [$block findInst $name]
+}
+puts "retire decision region: [dict size $retire_members] cells"
+
 
 # Cells outside the fence that end up south of the middle of the lane band:
 # the global placer leaves some at the foot of the band beside their south
