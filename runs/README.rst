@@ -450,3 +450,15 @@ signal wires.
      - 0
      - 7,045
      - `Power of the gated lane <2026-12-24_power_gated_lane.rst>`_
+   * - top of the gated build with byte-wise status counters, working build, 21:48 UTC: without a region the
+       placer split the retire decision (-130 ps at global route); with it the top closes in the flow, and flat
+       timing misses scan_out[12] by 1.6 ps
+     - top
+     - final
+     - +4.4 (flow)
+     - 0
+     - +1.8 (flow)
+     - 0
+     - 0
+     - 8,303
+     - `Top setup of the gated build <2026-12-24_top_slack_1_3.rst>`_
