@@ -159,6 +159,71 @@ if {$::env(ECO_LAST)} {
     }
     puts "cells made SLVT on paths under the margin: [dict size $faster_cells]"
 }
+
+# Buffers of lane outputs beside the lane pin
+# A lane output that goes on to a port (the ends of the lanes' scan chains)
+# leaves the lane through its small output buffer, and the placer may leave
+# the top's first buffer far along the row: u_lane3's scan_out[0] drove 30 um
+# of wire (10.8 fF, 61.5 ps at SS), and flat timing read scan_out[12] at
+# -1.6 ps. In the last round, after repair, such a buffer more than 10 um from
+# its lane pin moves along its row to the pin, where it drives the long wire
+# itself. Done before repair, the move changed what repair did, and the port
+# reference of the SDC moved to a register with 10 ps less reconvergence
+# credit on that path. u_lane3's pins lie under the retire decision region,
+# which the legalizer kept the buffer out of until it joined the region.
+proc reaches_port {net} {
+    for {set depth 0} {$depth < 4} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} {
+            return 0
+        }
+        set load_output [[[lindex $loads 0] getInst] findITerm Y]
+        if {$load_output eq "NULL" || [$load_output getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$load_output getNet]
+    }
+    return 0
+}
+
+if {$::env(ECO_LAST)} {
+    set moved_to_lane 0
+    foreach lane [$block getInsts] {
+        if {[[$lane getMaster] getName] ne "tru_lane"} continue
+        foreach lane_pin [$lane getITerms] {
+            set lane_net [$lane_pin getNet]
+            if {![$lane_pin isOutputSignal] || $lane_net eq "NULL" || [$lane_net getSigType] ne "SIGNAL"} continue
+            set loads [lmap load [$lane_net getITerms] { expr {$load eq $lane_pin ? [continue] : $load} }]
+            if {[llength $loads] != 1 || [llength [$lane_net getBTerms]]} continue
+            set buffer [[lindex $loads 0] getInst]
+            set buffer_output [$buffer findITerm Y]
+            if {[[$buffer getMaster] isBlock] || $buffer_output eq "NULL" || [$buffer_output getNet] eq "NULL"} continue
+            if {![reaches_port [$buffer_output getNet]]} continue
+            set pin_x [[$lane_pin getBBox] xMin]
+            lassign [$buffer getLocation] buffer_x buffer_y
+            if {abs($buffer_x - $pin_x) < [ord::microns_to_dbu 10]} continue
+            set buffer_x [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}]
+            $buffer setLocation $buffer_x $buffer_y
+            # The legalizer keeps cells that are not members out of a placement
+            # region, so a buffer whose new place lies in one joins its group.
+            foreach group [$block getGroups] {
+                set region [$group getRegion]
+                if {$region eq "NULL" || [$buffer getGroup] ne "NULL"} continue
+                foreach box [$region getBoundaries] {
+                    if {$buffer_x >= [$box xMin] && $buffer_x < [$box xMax] && $buffer_y >= [$box yMin] && $buffer_y < [$box yMax]} {
+                        $group addInst $buffer
+                        break
+                    }
+                }
+            }
+            incr moved_to_lane
+        }
+    }
+    puts "buffers moved along their row to their lane's output pin: $moved_to_lane"
+}
 hold_crossings_high
 join_south_strip
 detailed_placement

@@ -149,8 +149,8 @@ puts "south strip: [dict size $south_members] cells"
 # apart, near the inputs they add, and the decision loop from the nonzero flags
 # back to every counter crossed that gap twice in a cycle (setup -149 ps at
 # placement). The unit's registers, and every gate whose loads are all
-# members, are held in an 80 um wide region at the middle of the strip. Other
-# cells may share it.
+# members, are held in an 80 um wide region at the middle of the strip. The
+# region is inclusive, but the legalizer still keeps other cells out of it.
 set retire_members [dict create]
 foreach cell [get_cells u_retire.*] {
     set inst [sta::sta_to_db_inst $cell]
