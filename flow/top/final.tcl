@@ -19,6 +19,22 @@ set block [ord::get_db_block]
 # Decap cells put in after routing can break spacing to the wires.
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
+
+# The retire decision region only steered placement and the ECO. It is taken
+# out of the final database, because the sign-off command's placement check
+# (check_placement in the open tools) stops with an index out of range on an
+# inclusive region and gives no verdict. The south strip's exclusive region
+# stays. No cell moves.
+foreach group [$block getGroups] {
+    if {[$group getName] eq "retire_decision"} {
+        odb::dbGroup_destroy $group
+    }
+}
+foreach region [$block getRegions] {
+    if {[$region getName] eq "retire_decision"} {
+        odb::dbRegion_destroy $region
+    }
+}
 check_placement -verbose
 
 # Database, DEF and netlist
