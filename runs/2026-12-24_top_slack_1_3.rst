@@ -73,8 +73,34 @@ tried from the routed database and dropped:
   reconvergence credit is 8.6 ps against 19.0, and the top's final setup read -3.3 ps on the same path.
 
 The port reference of the SDC and of flat timing is the register nearest the mean clock arrival, and its
-reconvergence credit with a given launch moves by 10 ps from one layout to the next. That, and not the wire,
-decides this path. The layout with the region alone is kept, and flat timing's -1.6 ps on ``scan_out[12]`` is a
-listed miss.
+reconvergence credit with a given launch moves by 10 ps from one layout to the next, so a change before repair
+can cost more at the port than it gains on the wire.
 
-Not run here: a sign-off run of this build. The release run gives the verdicts.
+The second trial also showed why the buffer sat where it did: the legalizer put it back at x = 262.9 um, just
+west of the retire region's edge (263.5 um), and u_lane3's other three scan buffers sit there too. The region is
+inclusive, but the legalizer keeps cells that are not members out of it, and lane 3's north pins lie under it.
+The last ECO round now moves, after repair, the top's first buffer on each lane output that reaches a port along
+its row to the lane pin (8 buffers), and a buffer whose new place lies in a region joins that region's group:
+
+==========================  ================  ===================
+figure                      region alone      with the move
+==========================  ================  ===================
+final setup (flow, SS)      +4.4 ps           +4.9 ps
+final hold (flow)           +1.8 ps           +1.2 ps
+scan_out[12], whole block   +4.5 ps           +9 ps or more
+flat timing                 201 of 204        204 of 204
+flat setup, func SS         -1.6 ps           +8.4 ps
+flat lanes to ports, SS     -1.6 ps           +9.2 ps
+flat hold, func FF          +2.0 ps           +1.7 ps
+==========================  ================  ===================
+
+Placement check
+---------------
+
+The top's sign-off run of the release run of f1c8889 (the layout with the region alone) stopped its placement
+check with no verdict: ``check_placement`` in the open tools ended with ``vector::_M_range_check: __n (which is
+1076) >= this->size() (which is 91)``. Run by hand on that database it fails the same way, and passes once the
+retire region and its group are taken out. The final stage now takes them out after fill. The region steered
+placement and the ECO only, no cell moves, and the final slack is unchanged.
+
+Not run here: a sign-off run of the layout with the move. The next release run gives those verdicts.

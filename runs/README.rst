@@ -462,3 +462,24 @@ signal wires.
      - 0
      - 8,303
      - `Top setup of the gated build <2026-12-24_top_slack_1_3.rst>`_
+   * - release run of f1c8889, make release on a clean checkout, 2026-12-25 00:01 UTC: lane gatesim failed on its
+       stale pending row, the top's placement check stopped on the retire region, flat timing -1.6 ps
+     - both
+     - sign-off
+     - lane +20.9, top +4.4 (flow)
+     - 0
+     - lane +2.0, top +1.8 (flow)
+     - 0
+     - 0
+     - lane 7,045, top 8,303
+     - `Release run of f1c8889 <2026-12-25_release_run_f1c8889.rst>`_
+   * - top ECO moves the lanes' port buffers to the lane pins, working build, 01:45 UTC: flat timing 204 of 204
+     - top
+     - final
+     - +4.9 (flow)
+     - 0
+     - +1.2 (flow)
+     - 0
+     - 0
+     - 8,303
+     - `Top setup of the gated build <2026-12-24_top_slack_1_3.rst>`_
