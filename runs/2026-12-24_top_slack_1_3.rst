@@ -103,4 +103,26 @@ check with no verdict: ``check_placement`` in the open tools ended with ``vector
 retire region and its group are taken out. The final stage now takes them out after fill. The region steered
 placement and the ECO only, no cell moves, and the final slack is unchanged.
 
-Not run here: a sign-off run of the layout with the move. The next release run gives those verdicts.
+Sign-off of the current layout
+------------------------------
+
+A sign-off run of the top with the move and without the region (``signoff run`` on this working build, from
+02:40 UTC on 2026-12-25, read as far as its slack check) passed lock, rebuilt, placement, size, design,
+structure, crossings, grid, parasitics, corners, lvs and equiv, and failed two checks on the request path:
+
+======================================  ======================  ======================
+sign-off figure                         flow (final stage)      sign-off
+======================================  ======================  ======================
+setup, func SS                          +4.9 ps                 -2.8 ps (11 ends)
+hold, func FF                           +1.2 ps                 -8.2 ps (28 ends)
+slew at SS, limit 320 ps                no violation            334.3 ps (8 pins)
+======================================  ======================  ======================
+
+The setup miss runs from ``u_req_skid.free_entries[1]`` to ``u_req_arb.next_addr``, the hold misses from
+``mreq_ready`` to the skid's ``second`` register, and the slow pins are OAI22 inputs that
+``u_req_arb.req_lines[1]`` reaches through a chain of buffers. All three sit between the request arbiter and
+the south strip. The specification puts the arbiter in the middle of the north strip too, and the retire region
+now holds that place, so the likely cause is the arbiter pushed off the middle, with longer wires to the skid
+across the lane band. On the hold side, sign-off sees the skid's clock at FF about 19 ps later than the flow
+does, with the port reference on ``u_rsp_check.lines_released[62]``, where the flow's final stage read +4.4 ps.
+Neither cause is proved, and nothing is fixed yet. Release 1.2, without the region, passed all three checks.

@@ -46,16 +46,29 @@ constant bit in ``state != HALT`` (open, proof undecided) and ``drain`` stuck at
 The top
 -------
 
-The top's run passed lock, rebuilt (8 of 8 committed views equal to the built ones), size, design, structure and
-crossings early on. Its placement check gave no verdict::
+The top's run passed lock, rebuilt (8 of 8 committed views equal to the built ones), size, design, structure,
+crossings, equiv, grid, parasitics, corners, macros, lvs, coverage, bench, power and rtl in its first 29
+minutes. Its placement check gave no verdict::
 
    ERROR placement    3 of 4 items passed, 78 s
            error legal: check_placement gave no verdict
 
 ``check_placement`` in the open tools stops with ``vector::_M_range_check`` on the inclusive retire region
 (run record "Top setup of the gated build: the batch count and the retire region", section Placement check).
-The top's levels check also needs the lane's run to say PASS, so this run could not sign the top off either way.
-The top's final stage now takes the region out of the final database.
+The top's final stage now takes the region out of the final database. Two more checks failed where the flow had
+read the layout as closed (setup +4.4 ps, hold +1.8 ps)::
+
+   FAIL  electrical   9 of 13 items passed, 1016 s
+           fail slew/func/SS: 8 pins over; worst _044888_/B2 0.3343 ns (at most 0.32)
+   FAIL  slack        33 of 36 items passed, 1023 s
+           fail setup/func/SS: -0.002264 ns, u_req_skid.free_entries[1]$_DFF_P_/QN to u_req_arb.next_addr[180]
+           fail hold/func/FF: -0.007567 ns, mreq_ready to u_req_skid.second[0]; 25 of 30442 endpoints miss
+
+The slow pins are the OAI22 inputs that ``u_req_arb.req_lines[1]`` reaches through a chain of buffers, and both
+slack misses lie on the request path between the arbiter and the south strip's skid buffer. The record of the
+top gives the sign-off run of the later layout, which misses in the same places. The top's levels check also
+needs the lane's run to say PASS, so this run could not sign the top off either way. It was still running when
+this was written, and its power figure is not read here.
 
 Flat timing failed on one path, which the last ECO round now mends (same record, section Flat timing).
 
