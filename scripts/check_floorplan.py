@@ -39,8 +39,9 @@ PIN_SIDES = {
         (r".*", "north"),
     ],
 }
-# flops that stay off the chains: the reset synchronizers' stages
-OFF_CHAIN = re.compile(r"u_reset\.|u_reset/|reset_sync|u_rst_sync")
+# flops that stay off the chains: the three stages of each reset synchronizer, at the top only
+OFF_CHAIN = re.compile(r"^u_reset\.u_(core|apb)_sync\.")
+OFF_CHAIN_COUNT = {"lane": 0, "top": 6}
 
 
 class Def:
@@ -257,8 +258,11 @@ def main(argv):
             if inst == "PIN":
                 port_net[pin] = net
     scan_flops = {name for name, (master, _) in design.components.items() if master.startswith("SDF")}
-    plain_flops = {name for name, (master, _) in design.components.items()
-                   if re.match(r"^(DFF|DHL|DLL|ASYNC)", master) and not OFF_CHAIN.search(name)}
+    flops = {name for name, (master, _) in design.components.items() if re.match(r"^(DFF|DHL|DLL|ASYNC)", master)}
+    plain_flops = {name for name in flops if not OFF_CHAIN.search(name)}
+    kept_plain = len(flops) - len(plain_flops)
+    if kept_plain != OFF_CHAIN_COUNT[level]:
+        plain_flops.add(f"{kept_plain} reset synchronizer stages where {OFF_CHAIN_COUNT[level]} are expected")
     seen, broken = set(), []
     chains = SCAN_CHAINS[level]
     lengths = []

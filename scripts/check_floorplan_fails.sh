@@ -54,5 +54,43 @@ awk '
   { print }' "$top_def" > "$bad"
 expect_failure wide-channel '^FAIL channels' top "$top_def" "$bad"
 
+# a scan flop of the reset pipeline (not a synchronizer stage) made plain and taken out of its chain
+bad=$scratch/plain_reset_flop.def
+python3 - "$top_def" "$bad" <<'PYTHON'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+start = text.index("\nNETS ")
+head, entries = text[:start], text[start:].split(";")
+
+
+def pin(name, port):
+    return rf"\(\s*{re.escape(name)}\s+{port}\s*\)"
+
+
+def net_with(name, port):
+    return next(index for index, entry in enumerate(entries) if re.search(pin(name, port), entry))
+
+
+# a reset-pipeline scan flop whose output feeds the next chain input directly
+flops = re.findall(r"^ *- (u_reset\.(?!u_(?:core|apb)_sync\.)\S+) SDFHx\d_ASAP7_75t_\w+", head, re.M)
+name = next((flop for flop in flops if re.search(r"\S+\s+SI\s*\)", entries[net_with(flop, "QN")])), None)
+if name is None:
+    sys.exit("no scan flop of the reset pipeline drives a chain input directly")
+head = re.sub(rf"^( *- {re.escape(name)} )SDFHx(\d)_ASAP7_75t_(\w+)", r"\1DFFHQNx\2_ASAP7_75t_\3", head, count=1, flags=re.M)
+
+# the chain skips the flop: the next flop's SI moves from its QN net to its SI net
+chain_in, chain_out = net_with(name, "SI"), net_with(name, "QN")
+moved = re.findall(r"\(\s*\S+\s+SI\s*\)", entries[chain_out])
+for end in moved:
+    entries[chain_out] = entries[chain_out].replace(end, "")
+entries[chain_in] = re.sub(pin(name, "SI"), " ".join(moved), entries[chain_in])
+se_net = net_with(name, "SE")
+entries[se_net] = re.sub(pin(name, "SE"), "", entries[se_net])
+open(sys.argv[2], "w").write(head + ";".join(entries))
+PYTHON
+expect_failure plain-reset-flop '^FAIL scan chains' top "$top_def" "$bad"
+
 echo "floorplan bad inputs: $caught caught, $missed missed"
 [ "$missed" -eq 0 ] && [ "$caught" -gt 0 ]

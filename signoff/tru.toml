@@ -58,21 +58,15 @@ reason = "APB registers are 32-bit words, so the two byte-address bits are ignor
 scheme = "synchroniser"
 from = ["rst_n"]
 stages = 3
-modes = ["func"]
-reason = "core reset, taken into clk by a three-flop synchronizer in both directions"
+modes = ["func", "shift"]
+reason = "core reset, taken into clk by a three-flop synchronizer in both directions; its three flops are on no scan chain, so shift sees the same structure"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["presetn"]
 stages = 3
-modes = ["func"]
-reason = "APB reset, taken into pclk by a three-flop synchronizer in both directions"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer flops take their chain input, so the reset reaches them through the scan mux"
+modes = ["func", "shift"]
+reason = "APB reset, taken into pclk by a three-flop synchronizer in both directions; its three flops are on no scan chain, so shift sees the same structure"
 
 # APB and core handshakes
 [[crossing]]
