@@ -323,8 +323,10 @@ that is not outstanding sets error TAG. The block checks this in two places:
   This covers a tag that is not requested and a return for a column not in
   ``COLUMN_MASK``.
 * The lane sets TAG for a return on a page-buffer line that it already
-  holds. That return is dropped and the held line is kept. A dropped line is
-  never released, so it returns no credit.
+  holds, or that it released in the two cycles before (the top counts a
+  release two cycles after the lane). That return is dropped and the held
+  line is kept. A dropped return is never released, so it returns no
+  credit.
 
 Note that a return on a tag that lies inside the range, whose own line has
 not come back yet, is taken as that line. The fault is found only when the
@@ -701,7 +703,7 @@ Errors
      - Sets column flag c
    * - TAG
      - The top's return check, or column c's lane for a second return on a
-       held tag
+       held tag or on a tag released in the two cycles before
      - Sets column flag c. The lane drops a second return, and a return
        flagged by the top still reaches the lane.
    * - ORDER
@@ -1067,7 +1069,7 @@ the lane.
      - 4
      - north
      - Sticky lane errors: [0] PAGE, [1] RUN, [2] BEYOND, [3] TAG (a second
-       return on a tag already held)
+       return on a tag already held or released in the two cycles before)
 
 Lane rules:
 

@@ -38,7 +38,7 @@ COLUMN_OFFSET = 16
 CASE_NAMES = [
     "workload", "review_r1", "review_r2", "review_r4", "review_r5",
     "review_r6", "handshakes", "resets", "reset_sweep", "errors", "registers", "lane_timing",
-    "prefetch_flush",
+    "prefetch_flush", "last_row", "second_return",
 ]
 
 
@@ -301,6 +301,8 @@ class Stream:
         self.late_column = 0
         self.late_line = 0
         self.late_cycles = 0
+        self.second_gap = 0
+        self.second_kept = 0
 
 
 def batch_error(batch, last_row):
@@ -779,6 +781,9 @@ NEXT_TAG_FAULTS = [
     ("TAG: stray return on tag 0 of column 5 before its first request, with noise", 5, 6),
 ]
 
+# a second return on tag 0, a set number of cycles after stream line 0 (case second_return)
+SECOND_RETURN = 7
+
 
 def case_errors(rng):
     streams = []
@@ -944,6 +949,101 @@ def case_prefetch_flush(rng):
     return streams
 
 
+def idle_columns(rng, count):
+    return [Column(lines=[rng.getrandbits(LINE_BITS) for _ in range(4)], width_code=rng.randint(0, 3),
+                   first_row=rng.getrandbits(ROW_BITS)) for _ in range(count)]
+
+
+def alone(rng, column, active, note, rows):
+    columns = idle_columns(rng, LANES)
+    columns[column] = active
+    return Stream(columns, 1 << column, make_batches(rng, rows, full=True), note)
+
+
+def case_last_row(rng):
+    streams = []
+    last = (1 << ROW_BITS) - 1
+
+    # one page of one 64-bit literal run, 15 lines, rows 2^40 - 100 to 2^40 - 1
+    first = last - 99
+    page = Page([Run.literal([random_value(rng, 64) for _ in range(100)])])
+    rows = list(range(first, last + 1))
+    streams.append(alone(rng, 2, Column([page], 3, first), "column 2 alone, a 64-bit literal page ending at row 2^40 - 1",
+                         rows))
+
+    # a repeat run at the end of the page
+    page = Page([Run.literal([random_value(rng, 16) for _ in range(37)]), Run.repeat(63, random_value(rng, 16))])
+    streams.append(alone(rng, 4, Column([page], 1, first), "column 4 alone, a 16-bit repeat run ending at row 2^40 - 1",
+                         rows))
+
+    # Eight columns of several pages and runs that end at the last row. Column 0 ends in a 64-bit literal
+    # run of 50 data lines, far more than the line queue holds, so its queued end reaches the last row
+    # only with the last lines. Column 1 ends in a repeat run, the others in runs of random kinds.
+    first = last - 2999
+    columns = []
+    for column in range(LANES):
+        code = [3, 1, 0, 1, 2, 3, 2, 0][column]
+        width = width_bits(code)
+        if column == 0:
+            pages = mixed_pages(rng, code, 2600, page_rows=(300, 900))
+            pages.append(Page([Run.repeat(7, random_value(rng, width)),
+                               Run.literal([random_value(rng, width) for _ in range(393)])]))
+        elif column == 1:
+            pages = mixed_pages(rng, code, 2900, page_rows=(300, 900))
+            pages.append(Page([Run.literal([random_value(rng, width) for _ in range(40)]),
+                               Run.repeat(60, random_value(rng, width))]))
+        else:
+            pages = mixed_pages(rng, code, 3000, page_rows=(300, 1200), run_rows=(1, 300))
+        columns.append(Column(pages, code, first))
+    rows = pick_rows(rng, first, 700, {0: 1, 1: 10, 2: 3, 9: 1})
+    rows = sorted(set(row for row in rows if row <= last - 64)) + list(range(last - 63, last + 1))
+    streams.append(Stream(columns, 0xFF, make_batches(rng, rows),
+                          "eight columns of several pages and runs, every last run ending at row 2^40 - 1"))
+    return streams
+
+
+def case_second_return(rng):
+    streams = []
+
+    # One column of 20 to 60 lines, every row requested. Stream line 0 is kept back until the others are
+    # in, and a second return on tag 0 follows it after 1 to 6 cycles.
+    for gap in range(1, 7):
+        column = gap + 1
+        code = (gap + 2) % 4
+        width = width_bits(code)
+        first = 0x0D_0000_0000 + gap * 0x100_0000 + rng.getrandbits(16)
+        while True:
+            count = rng.randint(16, 40) * LINE_BITS // width
+            pages = mixed_pages(rng, code, count, page_rows=(count // 2, count), run_rows=(8, count // 3))
+            lines = sum(page.lines(width) for page in pages)
+            if 20 <= lines <= 60:
+                break
+        stream = alone(rng, column, Column(pages, code, first),
+                       "column %d alone, %d lines, a second return on tag 0 with a gap of %d after stream line 0"
+                       % (column, lines, gap), list(range(first, first + count)))
+        stream.extra = column << 4 | SECOND_RETURN
+        stream.second_gap = gap
+        streams.append(stream)
+
+    # Column 5 alone, one 64-bit literal run of 1,600 values in 202 lines. Lines 0 and 100 are kept back
+    # until lines 1 to 127 are in, and the second return on tag 0 comes 2 cycles after line 0. Stream line
+    # 128 also uses tag 0 and comes back 4,000 cycles late, so a lane that kept the second return would
+    # read it as line 128, that is rows 1,008 to 1,015.
+    first = 0x0D_8000_0000 + rng.getrandbits(16)
+    page = Page([Run.literal([random_value(rng, 64) for _ in range(1600)])])
+    stream = alone(rng, 5, Column([page], 3, first),
+                   "column 5 alone, 202 lines, a second return on tag 0 with a gap of 2, stream line 128 late",
+                   list(range(first, first + 1600)))
+    stream.extra = 5 << 4 | SECOND_RETURN
+    stream.second_gap = 2
+    stream.second_kept = 100
+    stream.late_column = 5
+    stream.late_line = 128
+    stream.late_cycles = 4000
+    streams.append(stream)
+    return streams
+
+
 CASES = {
     "workload": (case_workload, 300),
     "review_r1": (case_review_r1, 64),
@@ -958,6 +1058,8 @@ CASES = {
     "registers": (case_registers, 100),
     "lane_timing": (case_lane_timing, 300),
     "prefetch_flush": (case_prefetch_flush, 64),
+    "last_row": (case_last_row, 40),
+    "second_return": (case_second_return, 5),
 }
 
 
@@ -1011,6 +1113,7 @@ def write_case(name, directory, seed):
         words[12] = stream.late_column
         words[13] = stream.late_line
         words[14] = stream.late_cycles
+        words[15] = stream.second_kept << 8 | stream.second_gap
         for number, column in enumerate(stream.columns):
             at = COLUMN_OFFSET + COLUMN_WORDS * number
             span = max(column.length(), len(column.lines), 1)
@@ -1046,6 +1149,9 @@ def write_case(name, directory, seed):
             out.write("// words 10 and 11 of a run-timing stream: requested rows a run, runs a page\n")
         if any(stream.late_cycles for stream in streams):
             out.write("// words 12 to 14 of a stream with a late line: column, stream line, extra memory latency\n")
+        if any(stream.second_gap for stream in streams):
+            out.write("// word 15 of a stream with a second return on tag 0: [7:0] cycles after stream line 0,\n"
+                      "// [31:8] a stream line kept back with line 0 until the second return, 0 for none\n")
         for index, (stream, words) in enumerate(config):
             out.write("// stream %d: %s\n" % (index, stream.note))
             out.write("@%x\n" % (index * STREAM_WORDS))

@@ -191,9 +191,9 @@ module tru_lane
   logic                   fetch_enable;
   logic                   cursor_enable;
   logic [ROW_W-1:0]       page_first;
-  logic [ROW_W-1:0]       page_end;
-  logic [ROW_W-1:0]       run_end;
-  logic [ROW_W-1:0]       queue_end;
+  logic [ROW_W:0]         page_end;
+  logic [ROW_W:0]         run_end;
+  logic [ROW_W:0]         queue_end;
   logic [15:0]            run_base;
   logic [15:0]            line_mask;
   logic [16:0]            queue_limit;

@@ -1,6 +1,8 @@
 // Run decoder of one lane.
 // The decoder walks the page and run headers of the column stream in the line queue and holds the
-// bounds of the current page and run. A page whose rows all lie before the next requested row is
+// bounds of the current page and run. The ends of the page, the run and the queued part of a run are
+// one bit wider than a row ID, so that an end at 2^40 (a last row of 0xFF_FFFF_FFFF) does not wrap.
+// A page whose rows all lie before the next requested row is
 // skipped from its header alone. Each change of bounds flushes the prefetch buffer, and the advance
 // to the next run or page is decided from the first row at the head.
 module tru_lane_decoder
@@ -34,9 +36,9 @@ module tru_lane_decoder
   output logic                               fetch_enable,
   output logic                               cursor_enable,
   output logic [ROW_W-1:0]                   page_first,
-  output logic [ROW_W-1:0]                   page_end,
-  output logic [ROW_W-1:0]                   run_end,
-  output logic [ROW_W-1:0]                   queue_end,
+  output logic [ROW_W:0]                     page_end,
+  output logic [ROW_W:0]                     run_end,
+  output logic [ROW_W:0]                     queue_end,
   output logic [15:0]                        run_base,
   output logic [15:0]                        line_mask,
   output logic [16:0]                        queue_limit,
@@ -173,7 +175,7 @@ module tru_lane_decoder
     end else begin
       queue_limit <= 17'(present_limit);
     end
-    queue_end <= run_base_row + ROW_W'(queue_limit);
+    queue_end <= {1'b0, run_base_row} + (ROW_W+1)'(queue_limit);
   end
 
   assign run_base = run_base_row[15:0];
@@ -219,7 +221,7 @@ module tru_lane_decoder
 
         PAGE_CHECK: begin
           page_end_line <= {1'b0, page_line} + (ADDR_W+1)'(page_lines);
-          page_end <= page_first + ROW_W'(page_rows);
+          page_end <= {1'b0, page_first} + (ROW_W+1)'(page_rows);
           if (!page_magic_ok || page_rows == 16'd0 || page_lines < 16'd2) begin
             error_page <= 1'b1;
             state <= HALT;
@@ -247,7 +249,7 @@ module tru_lane_decoder
               state <= HALT;
             end else if (first_beyond) begin
               page_line <= page_end_line[ADDR_W-1:0];
-              page_first <= page_end;
+              page_first <= page_end[ROW_W-1:0];
               state <= PAGE_WAIT;
             end else begin
               run_line <= page_line + 1'b1;
@@ -276,7 +278,7 @@ module tru_lane_decoder
 
         RUN_CHECK: begin
           run_end_offset <= run_start + 17'(run_rows);
-          run_end <= run_base_row + ROW_W'(run_rows);
+          run_end <= {1'b0, run_base_row} + (ROW_W+1)'(run_rows);
           run_lines <= 16'((17'(run_rows) + 17'(value_mask)) >> line_shift);
           repeat_run <= !run_literal;
           line_mask <= run_literal ? ~value_mask : 16'h0000;
@@ -320,7 +322,7 @@ module tru_lane_decoder
                 state <= HALT;
               end else begin
                 page_line <= page_end_line[ADDR_W-1:0];
-                page_first <= page_end;
+                page_first <= page_end[ROW_W-1:0];
                 state <= PAGE_WAIT;
               end
             end else begin
@@ -328,7 +330,7 @@ module tru_lane_decoder
               data_start <= next_line[ADDR_W-1:0] + 1'b1;
               recount <= 1'b1;
               run_start <= run_end_offset;
-              run_base_row <= run_end;
+              run_base_row <= run_end[ROW_W-1:0];
               state <= RUN_WAIT;
             end
           end

@@ -3,6 +3,10 @@
 // stream lines in order, one a cycle, as soon as they are valid and the line queue has room, and
 // releases each line as it reads it. A line read at cycle t is in the queue from cycle t + 2, in
 // entry (line mod QUEUE_LINES).
+// A return on a line that is still valid, or on a tag that the reader released in either of the two
+// cycles before, is a second return: it is dropped and sets the tag error. The top counts a release
+// two cycles after the lane, so until then it still takes that tag as outstanding; a legal return on
+// a released tag needs a new request, which the top makes only after it has counted the release.
 module tru_lane_pbuf
   import tru_pkg::*;
 #(
@@ -53,9 +57,14 @@ module tru_lane_pbuf
   logic [LINES-1:0] line_valid;
   logic             return_write;
   logic             return_duplicate;
+  logic             return_released;
+  logic [1:0]       released_valid;
+  logic [1:0][TAG_W-1:0] released_tag;
 
-  assign return_write = return_valid && !line_valid[return_tag];
-  assign return_duplicate = return_valid && line_valid[return_tag];
+  assign return_released = (released_valid[0] && return_tag == released_tag[0]) ||
+                           (released_valid[1] && return_tag == released_tag[1]);
+  assign return_write = return_valid && !line_valid[return_tag] && !return_released;
+  assign return_duplicate = return_valid && (line_valid[return_tag] || return_released);
 
   // reader
   logic [ADDR_W-1:0] read_line;
@@ -99,6 +108,20 @@ module tru_lane_pbuf
 
   always_ff @(posedge clk) begin
     fill_entry <= read_line[QUEUE_W-1:0];
+  end
+
+  // tags released in the last two cycles
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      released_valid <= '0;
+    end else begin
+      released_valid <= {released_valid[0], read_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    released_tag[0] <= read_line[TAG_W-1:0];
+    released_tag[1] <= released_tag[0];
   end
 
   assign line_read = read_issue;

@@ -2,10 +2,10 @@
 // Entry e holds the row ID of the one slot s in [head, head + ENTRIES) with s mod ENTRIES = e, so
 // its bank is e mod 8. Each bank that the retire read leaves free fetches the empty entry nearest
 // the head, out of order, from slots whose row IDs are already written. An arriving row ID is
-// compared at full width against the page and run bounds and kept with its 16-bit offset in the
-// run, and the buffer is flushed whenever the bounds change. Each entry also flags whether its row
-// lies in the same line as the row before it or in the line after, and keeps its 64-bit word in the
-// line, for the cursor's line window.
+// compared at full width against the page and run bounds (the ends one bit wider than a row ID) and
+// kept with its 16-bit offset in the run, and the buffer is flushed whenever the bounds change. Each
+// entry also flags whether its row lies in the same line as the row before it or in the line after,
+// and keeps its 64-bit word in the line, for the cursor's line window.
 module tru_lane_prefetch
   import tru_pkg::*;
 #(
@@ -28,9 +28,9 @@ module tru_lane_prefetch
   input  logic [7:0][VALUE_W-1:0]      bank_data,
 
   input  logic [ROW_W-1:0]             page_first,
-  input  logic [ROW_W-1:0]             page_end,
-  input  logic [ROW_W-1:0]             run_end,
-  input  logic [ROW_W-1:0]             queue_end,
+  input  logic [ROW_W:0]               page_end,
+  input  logic [ROW_W:0]               run_end,
+  input  logic [ROW_W:0]               queue_end,
   input  logic [15:0]                  run_base,
   input  logic [15:0]                  line_mask,
   input  logic [16:0]                  queue_limit,
@@ -170,9 +170,9 @@ module tru_lane_prefetch
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       bank_below[bank] = bank_data[bank][ROW_W-1:0] < page_first;
-      bank_beyond[bank] = bank_data[bank][ROW_W-1:0] >= page_end;
-      bank_in_run[bank] = !bank_below[bank] && bank_data[bank][ROW_W-1:0] < run_end;
-      bank_line_ok[bank] = repeat_run || bank_data[bank][ROW_W-1:0] < queue_end;
+      bank_beyond[bank] = {1'b0, bank_data[bank][ROW_W-1:0]} >= page_end;
+      bank_in_run[bank] = !bank_below[bank] && {1'b0, bank_data[bank][ROW_W-1:0]} < run_end;
+      bank_line_ok[bank] = repeat_run || {1'b0, bank_data[bank][ROW_W-1:0]} < queue_end;
       bank_offset[bank] = bank_data[bank][15:0] - run_base;
     end
   end
