@@ -240,6 +240,9 @@ room. Room means a free staging entry in every lane and, because
 ``rid_ready`` is a register, window slots for the batch that may already be
 on its way plus a full next batch.
 
+A batch is taken only at a transfer, so ``rid_valid`` may fall, and the
+batch may change, before a transfer.
+
 Each admitted row gets the next slot of the 512-slot window. The first row
 admitted after START gets slot 0, and slots wrap from 511 to 0.
 
@@ -287,7 +290,9 @@ A request's tags never cross a multiple of 16, so they never wrap from 127 to
 0. Within a column, requests follow stream order and never pass
 ``COL_LENGTH``. The block requests a line only into a free page-buffer line,
 so the lines requested and not yet released never exceed 128 per column.
-Active columns are served round-robin. ``mreq_valid`` and the request fields
+From START the top requests each active column's stream into every free
+page-buffer line, whether or not rows are waiting. Active columns are served
+round-robin. ``mreq_valid`` and the request fields
 hold until the request is accepted. ``mreq_valid`` is low in reset.
 ``mreq_addr`` wraps modulo 2\ :sup:`32`.
 
@@ -340,8 +345,7 @@ APB
 The register file is an APB3 slave on ``pclk``. Outside APB reset it has no
 wait states, so ``pready`` is 1 for every access. ``prdata`` and ``pslverr``
 are registered from ``paddr`` in the setup phase. After an APB reset,
-``pready`` stays 0 until the first copy of the core's status has arrived
-(section Resets).
+``pready`` is 0 until the first status copy has arrived (section Resets).
 
 The decode uses the word address, and ``paddr[1:0]`` is ignored. Bits not
 listed in a register read 0, and writes to them are ignored.
@@ -405,8 +409,8 @@ cover the page's N rows.
      - Ignored
    * - [127:64]
      - Repeat value
-     - Repeat run only. The value is bits [64+W-1:64], zero-extended to 64
-       bits. The other bits are ignored.
+     - Repeat run only, ignored in a literal run. The value is bits
+       [64+W-1:64], zero-extended to 64 bits. The other bits are ignored.
    * - [511:128]
      - Reserved
      - Ignored
@@ -475,7 +479,10 @@ Malformed streams
        row unresolved.
 
 A page that holds no requested row is skipped without parsing its runs, so
-faults inside its runs are not seen.
+faults inside its runs are not seen. A page header is checked when the
+decoder reaches it, which for every page after the first needs a requested
+row past the page before, so faults in pages after the last requested row's
+page are not seen.
 
 Registers
 =========
@@ -641,14 +648,17 @@ The core is in one of three states, which ``STATUS`` shows.
      - Every line in flight released, then IDLE
 
 A core reset leaves the core IDLE. A write to ``CMD`` sends a command to the
-core and sets ``CMD_BUSY``, which clears about 7 ``pclk`` cycles after the
-write, once the core has taken the command. A ``CMD`` write is accepted only
+core and sets ``CMD_BUSY``, which clears once the core has taken the command,
+at most 5 ``pclk`` cycles after the write completes. This holds whenever four
+``clk`` cycles fit in a ``pclk`` cycle, as at 1.4 GHz and 100 MHz, because the
+acknowledge then always meets the second flop of its synchronizer two
+``pclk`` edges after the request. A ``CMD`` write is accepted only
 while ``CMD_BUSY`` is 0 and ``CORE_RESET`` is 0. Otherwise it has no effect
 and gets ``pslverr``.
 
 The core acts on the command by its state. A write with both bits set acts
 as START when the core is IDLE and as STOP when it is RUNNING. A write of 0
-is accepted and has no effect.
+is accepted, sets ``CMD_BUSY`` like any command, and has no other effect.
 
 START
    Taken only when ``ENABLE`` is 1, the core is IDLE and ``ERROR`` is clear.
@@ -659,11 +669,14 @@ START
 STOP
    Taken only when RUNNING, and ignored otherwise. The core goes STOPPING and
    admission ends at once. Requests go on until every admitted row has been
-   emitted. Then requests end, every line still in flight is received and
-   released, and the core goes IDLE. IDLE rises at least 4 cycles after the
-   credit pulse of the last released line has left the block, so a core reset
-   right after IDLE loses no credit. ``STATUS.IDLE`` shows it through the
-   status copy. A stream is normally ended with STOP after its last batch.
+   emitted. Then no new request is made, and up to two that wait in the
+   south strip are still offered and must be accepted. Every line still in
+   flight is received and released, and the core goes IDLE. IDLE rises at
+   least 4 cycles after the credit pulse of the last released line has left
+   the block, so a core reset right after IDLE loses no credit. It rises at
+   most 33 cycles after the latest of that credit pulse, the acceptance of
+   the last tuple and the core taking STOP. ``STATUS.IDLE`` shows it through
+   the status copy. A stream is normally ended with STOP after its last batch.
 
 Writes to ``CTRL`` and the ``COL_*`` registers while a stream runs take
 effect at the next START.
@@ -719,14 +732,45 @@ requests. Up to two requests that wait in the south strip are still offered
 on ``mreq_*`` after the error, and the memory side must accept them. The core
 goes on retiring the slots that are complete in every active column and
 emitting them. A slot that is not complete when the error is found never
-completes. The lanes then release every returned line without decoding it, so
-returns keep flowing and each released line returns its credit. The stream
-waits for a core reset. Because tuples leave in admission order, the tuples
+completes. Rows that a lane resolves before it finds a PAGE or RUN fault
+carry the values their runs give, and no later row of that column
+completes. The lanes then release returned lines in tag order without
+decoding them. A line that the memory side cannot send, because a dropped or
+stray return took its credit, holds back the lines after it until the core
+reset, and STOP then does not bring the core to IDLE. The stream waits for a
+core reset. Because tuples leave in admission order, the tuples
 of a stream with an error are a prefix of its admitted rows.
 
-A batch with a COUNT or ORDER error is checked in the port register, so
-batches may complete a transfer behind it before ``rid_ready`` falls. These
-are dropped as well and are not counted in ``BATCHES``.
+The error takes a few cycles to close admission and requests. Counted from
+the cycle in which the faulty batch completes its transfer (COUNT, ORDER),
+the return is on ``mrsp_*`` (TAG found by the top) or the lane's error
+reaches its pins (the others), it goes as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Event
+     - COUNT, ORDER
+     - TAG (top)
+     - Lane errors
+   * - Last cycle with a new grant
+     - 4
+     - 4
+     - 3
+   * - ``rid_ready`` low from
+     - 3
+     - 7
+     - 6
+   * - Transfers that are dropped
+     - 1 and 2
+     - 5 and 6
+     - 4 and 5
+
+A granted request reaches ``mreq_*`` two cycles after its grant. Batches
+that complete a transfer in the two cycles before ``rid_ready`` falls are
+dropped and are not counted in ``BATCHES``, and every earlier batch is
+admitted.
 
 ``STATUS`` goes on showing the stream state after an error. STOP is still
 taken while RUNNING, but the core reaches IDLE only if every admitted row has
@@ -807,14 +851,16 @@ From 12 ``clk`` cycles after ``rst_n`` falls, ``rid_ready``, ``tup_valid``,
 ``mreq_valid`` and ``mrsp_credit`` are 0 and returns are dropped. After
 ``rst_n`` rises, the core is held in reset for 16 more cycles past the
 synchronizer, so that returns arriving just after the release still meet
-lanes in reset. The top's units leave reset about 21 cycles after ``rst_n``
-rises and the lanes about 22, and the four outputs stay 0 until then.
+lanes in reset. The top's units leave reset 21 or 22 cycles after ``rst_n``
+rises, depending on the edge at which the synchronizer's first flop takes the
+rise, and the lanes one cycle later. The four outputs stay 0 until then.
 ``STATUS.CORE_RESET`` reads 1 while the top's units are in reset. The APB
 side keeps working, so registers can be read, but a ``CMD`` write gets
 ``pslverr``.
 
 The APB ports are quiet from 4 ``pclk`` cycles after ``presetn`` falls.
-``pready`` is 0 from then until 8 ``pclk`` edges after ``presetn`` rises.
+``pready`` is 0 from then on, and rises 8 or 9 ``pclk`` edges after
+``presetn`` rises, once the first status copy has arrived.
 
 First access after each reset:
 
@@ -906,8 +952,9 @@ Scan
 There are 36 scan chains. Chains 4i to 4i + 3 run through lane i, and chains
 32 to 35 through the top. Chain 35 holds the APB flops and is shifted by
 ``pclk``, so its ports count from ``pclk``. Every other chain is shifted by
-``clk``. In the RTL the scan outputs are tied low and the inputs unread,
-because the chains are stitched after placement.
+``clk``. The three flops of each reset synchronizer are on no chain. In the
+RTL the scan outputs are tied low and the inputs unread, because the chains
+are stitched after placement.
 
 Open points
 ===========
@@ -1085,8 +1132,9 @@ Lane rules:
 * While ``cfg_active`` is low, the lane drops batches from staging, returns
   their credits as usual and never completes a slot. It also drains its page
   buffer, so a stray return to an inactive column is released in tag order
-  without being decoded (its credit comes back, and it sets no PAGE or RUN
-  error in that lane).
+  without being decoded, so its credit comes back only once every lower tag
+  since START has been released. It sets no PAGE or RUN error in that
+  lane.
 * The ``cfg_*`` inputs are static while the lane runs a stream, except the
   ``cfg_start`` pulse and ``cfg_drain``.
 * ``sts_error`` bits stay set until ``rst_n``.

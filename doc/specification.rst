@@ -240,7 +240,7 @@ Each slice macro has one write port and one read port.
      - Row-ID prefetch for the cursor
 
 The prefetch buffer fills out of order, from any macro that the retire read
-leaves free, so it never locks in step with the moving head. There is no
+leaves free. There is no
 bypass from the staging buffer to the cursor. A slot's row ID is read only
 after the cycle in which it was written. The lane keeps a pointer of slots
 written, and the prefetch uses its value from the previous clock edge. A
@@ -280,14 +280,16 @@ Headers cost decoder cycles, so a column made of short runs lowers its lane's
 rate. With the header already queued, a run header costs 8 cycles from the
 decision to move to the next run until its first rows are resolved. A page
 header and the first run header after it cost 16 cycles. The rows are then
-resolved M a cycle, wherever the run's first row falls in the prefetch buffer,
-as long as its lines are queued and the rows fit the cursor's window (any rows
-of a repeat run, every row of a literal run). A run of n such rows therefore
-takes exactly 8 + ceil(n / M) cycles, and 16 + ceil(n / M) when it opens a page.
+resolved as long as its lines are queued and the rows fit the cursor's window
+(any rows of a repeat run, every row of a literal run). A run of n such rows
+takes 8 + ceil(n / M) cycles while the lane holds the head. While the head
+moves, it takes up to 8 + ceil(n / min(M, 7)) + 1 cycles, because the retire
+read can take the macro of a row that the refilled prefetch buffer needs first.
+A run that opens a page takes 8 cycles more.
 
 For example, with every row requested at M = 3, a run of 11 rows takes 12
-cycles, so runs must average about 12 rows for the lane to keep up
-with one tuple a cycle. A column of repeat runs of 6 rows each gives about 0.6 rows a cycle, and the
+cycles, and up to 13 while the head moves, so runs must average about 12 to 13
+rows for the lane to keep up with one tuple a cycle. A column of repeat runs of 6 rows each gives about 0.6 rows a cycle, and the
 block's output falls to that rate once the window is full.
 
 Completion and retire
@@ -342,7 +344,8 @@ Memory request path
 The top reads each active column's stream in order from its base line
 address. It asks for runs of up to 16 consecutive lines, only into free
 page-buffer lines, on the single request channel, and arbitrates round-robin
-among the active columns. Returns come back on the column's own return channel
+among the active columns. From START it fills every free page-buffer line,
+whether or not rows are waiting. Returns come back on the column's own return channel
 in any order. The interface specification gives the tag and credit rules
 (section Memory request) and when requests end (section Commands and stream
 life cycle).
