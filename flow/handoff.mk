@@ -12,7 +12,7 @@ HANDOFF_LANE_DB     ?= $(BUILD)/lane/6_final.odb
 HANDOFF_LANE_LEF    ?= $(BUILD)/lane/abstract/tru_lane.lef
 # The tap report is the one that make top-taps writes on the top's last ECO database.
 HANDOFF_TAPS        ?= $(BUILD)/top/reports/taps.rpt
-HANDOFF_TAPS_DB     ?= $(BUILD)/top/7_3_eco.odb
+HANDOFF_TAPS_DB     ?= $(BUILD)/top/7_4_eco.odb
 
 # Bump sites: a list file (NET X Y in um), or else the pitch and origin that the integration notes
 # state. HANDOFF_BUMP_ORIGIN (X,Y in um of a VSS site) stands in for an origin that the notes lack.

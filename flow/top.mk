@@ -62,7 +62,7 @@ top-cts: $(TOP_BUILD)/6_cts.odb
 top-taps: $(TOP_BUILD)/reports/taps.rpt
 top-groute: $(TOP_BUILD)/7_1_groute.odb
 top-route: $(TOP_BUILD)/7_route.odb
-top-eco: $(TOP_BUILD)/7_3_eco.odb
+top-eco: $(TOP_BUILD)/7_4_eco.odb
 top-final: $(TOP_BUILD)/6_final.gds
 
 # Worst slack of the row-ID inputs and tuple outputs on the final top, at SS and FF
@@ -179,9 +179,9 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/cts.digest
 
 # Tap arrivals, slack and clock-pin slew on the routed top, one session a
 # corner; TT is read for the clock-pin slew that sign-off judges there
-$(TOP_BUILD)/reports/taps.rpt: $(TOP_BUILD)/7_3_eco.odb flow/top/tap_report.tcl flow/top/clock.tcl
+$(TOP_BUILD)/reports/taps.rpt: $(TOP_BUILD)/7_4_eco.odb flow/top/tap_report.tcl flow/top/clock.tcl
 	@for corner in SS FF TT; do \
-	  TAP_CORNER=$$corner TAP_DB=$(TOP_BUILD)/7_3_eco.odb TAP_SPEF=$(TOP_BUILD)/7_3_eco.spef \
+	  TAP_CORNER=$$corner TAP_DB=$(TOP_BUILD)/7_4_eco.odb TAP_SPEF=$(TOP_BUILD)/7_4_eco.spef \
 	  $(TOP_ENV) $(LAYOUT_RUN) flow/top/tap_report.tcl > $(TOP_BUILD)/logs/tap_report_$$corner.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/logs/tap_report_$$corner.log; exit 1; }; \
 	done
@@ -199,12 +199,14 @@ $(TOP_BUILD)/droute.digest: FORCE $(TOP_BUILD)/7_1_groute.odb
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/droute.digest
 	$(call top_stage,droute)
 
-# ECO on the routed top in two rounds: tree balance and timing repair on
-# extracted wires. Slack is judged after the second.
+# ECO on the routed top in three rounds: tree balance and timing repair on
+# extracted wires, then the last round's changes, then those again for the
+# few ends that the last round's routing left short. Slack is judged after
+# the third.
 define top_eco
 	@echo "top: $(2)"
 	@start=$$(date +%s); \
-	$(TOP_ENV) ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_LAST=$(3) $(LAYOUT_RUN) flow/top/eco.tcl > $(TOP_BUILD)/logs/$(2).log 2>&1 \
+	$(TOP_ENV) ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_LAST=$(3) ECO_JUDGE=$(4) $(LAYOUT_RUN) flow/top/eco.tcl > $(TOP_BUILD)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/$(2).log; exit 1; }; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(TOP_BUILD)/logs/times.txt
 endef
@@ -213,17 +215,23 @@ $(TOP_BUILD)/eco_1.digest: FORCE $(TOP_BUILD)/7_route.odb
 	$(call top_digest,$(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/top/eco.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_TIMING))
 
 $(TOP_BUILD)/7_2_eco.odb: $(TOP_BUILD)/eco_1.digest
-	$(call top_eco,7_route,7_2_eco,0)
+	$(call top_eco,7_route,7_2_eco,0,0)
 
 $(TOP_BUILD)/eco_2.digest: FORCE $(TOP_BUILD)/7_2_eco.odb
 	$(call top_digest,$(TOP_BUILD)/7_2_eco.odb $(TOP_BUILD)/7_2_eco.spef flow/top/eco.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_TIMING),slack row $(TOP_SLACK_ROW))
 
 $(TOP_BUILD)/7_3_eco.odb: $(TOP_BUILD)/eco_2.digest
-	$(call top_eco,7_2_eco,7_3_eco,1)
+	$(call top_eco,7_2_eco,7_3_eco,1,0)
+
+$(TOP_BUILD)/eco_3.digest: FORCE $(TOP_BUILD)/7_3_eco.odb
+	$(call top_digest,$(TOP_BUILD)/7_3_eco.odb $(TOP_BUILD)/7_3_eco.spef flow/top/eco.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_TIMING),slack row $(TOP_SLACK_ROW))
+
+$(TOP_BUILD)/7_4_eco.odb: $(TOP_BUILD)/eco_3.digest
+	$(call top_eco,7_3_eco,7_4_eco,1,1)
 
 # Fill, final database, DEF, netlist and parasitics
-$(TOP_BUILD)/final.digest: FORCE $(TOP_BUILD)/7_3_eco.odb
-	$(call top_digest,$(TOP_BUILD)/7_3_eco.odb flow/top/final.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_TIMING),slack row $(TOP_SLACK_ROW))
+$(TOP_BUILD)/final.digest: FORCE $(TOP_BUILD)/7_4_eco.odb
+	$(call top_digest,$(TOP_BUILD)/7_4_eco.odb flow/top/final.tcl flow/top/clock.tcl $(TOP_COMMON) constraints/tru_func.sdc $(TOP_LANE_TIMING),slack row $(TOP_SLACK_ROW))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.digest
 	$(call top_stage,final)
@@ -284,7 +292,7 @@ top-early: $(TOP_BUILD)/5_place.def
 # later stages (two tool jobs at a time). A stage stops CI only on its own
 # checks, and slack passes while signoff/pending lists tru:slack.
 TOP_CI_FIGURES = place: place_slack; htree: ; cts: cts_slack; groute: groute_slack groute_overflow groute_hold groute_antenna_summary; \
-                 route: droute_figures droute_antenna_summary; eco: 7_2_eco_figures 7_3_eco_figures; final: final_slack final_cells
+                 route: droute_figures droute_antenna_summary; eco: 7_2_eco_figures 7_3_eco_figures 7_4_eco_figures; final: final_slack final_cells
 TOP_CI_EARLY = $(TOP_BUILD)/logs/early.log
 
 top-ci:

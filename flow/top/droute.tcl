@@ -46,7 +46,7 @@ write_def $::env(TOP_BUILD)/7_route.def.new
 # The extraction reaches timing through its SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(TOP_BUILD)/7_route.spef
-read_spef $::env(TOP_BUILD)/7_route.spef
+read_corner_spef $::env(TOP_BUILD)/7_route.spef
 report_design_area > $reports/droute_area.rpt
 report_worst_slack -max > $reports/droute_timing.rpt
 report_worst_slack -min >> $reports/droute_timing.rpt

@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_checked_sdc constraints/tru_func.sdc
 set_propagated_clock [all_clocks]
 set_wire_values
-read_spef $input.spef
+read_corner_spef $input.spef
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFASRHQN*}
 
 set block [ord::get_db_block]
@@ -22,14 +22,18 @@ report_worst_slack -max > $reports/${stage}_before.rpt
 report_worst_slack -min >> $reports/${stage}_before.rpt
 
 # Every signal and clock net with its pins and their cells' places, to find
-# the nets that the changes below touch
+# the nets that the changes below touch. A cell keeps its footprint when it
+# only changes flavour, and the three flavours share their pin shapes, so
+# such a net keeps its wires. Rerouted, the long output wire of tup_data[44]
+# took a longer way (137.7 ps at SS against 94.0) and missed by 7.8 ps.
 proc net_pins {} {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ni {SIGNAL CLOCK}} continue
         dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
             set inst [$iterm getInst]
-            list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
+            set footprint [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] ""]
+            list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] $footprint
         }]]
     }
     return $pins
@@ -160,6 +164,41 @@ if {$::env(ECO_LAST)} {
     puts "cells made SLVT on paths under the margin: [dict size $faster_cells]"
 }
 
+# Return-bus inputs straight into the lanes
+# Inside the lane, hold buffers take most of a return input's 430 ps budget,
+# and the top read a few bits of each lane (mrsp_data[501], [505], [417] and
+# [4] of the lane) up to 4.8 ps short with the SLVT input buffer (18 ps at
+# SS) in place. In the last round a return-data port whose path into its lane
+# is under 5 ps drives the lane pin itself, which sits right above it, if hold
+# there keeps over 15 ps at FF, and its buffer goes.
+if {$::env(ECO_LAST)} {
+    set unbuffered 0
+    foreach bterm [$block getBTerms] {
+        if {![string match mrsp_data* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+        set port_net [$bterm getNet]
+        set port_loads [$port_net getITerms]
+        if {[llength $port_loads] != 1} continue
+        set buffer [[lindex $port_loads 0] getInst]
+        set buffer_output [$buffer findITerm Y]
+        if {$buffer_output eq "NULL" || [$buffer_output getNet] eq "NULL"} continue
+        set buffer_net [$buffer_output getNet]
+        set lane_pins [lmap iterm [$buffer_net getITerms] { expr {$iterm eq $buffer_output ? [continue] : $iterm} }]
+        if {[llength $lane_pins] != 1 || [[[[lindex $lane_pins 0] getInst] getMaster] getName] ne "tru_lane"} continue
+        set lane_pin [lindex $lane_pins 0]
+        set pin [get_pins [[$lane_pin getInst] getName]/[[$lane_pin getMTerm] getName]]
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {$setup eq "INF" || $setup >= 5.0 || $hold eq "INF" || $hold <= 15.0} continue
+        $lane_pin disconnect
+        [lindex $port_loads 0] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+        $lane_pin connect $port_net
+        incr unbuffered
+    }
+    puts "return-data ports that drive their lane pin without a buffer: $unbuffered"
+}
+
 # Buffers of lane outputs beside the lane pin
 # A lane output that goes on to a port (the ends of the lanes' scan chains)
 # leaves the lane through its small output buffer, and the placer may leave
@@ -256,7 +295,7 @@ if {$antenna_count && [pending_reason tru antenna] eq ""} {
 }
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $output.spef
-read_spef $output.spef
+read_corner_spef $output.spef
 report_worst_slack -max > $reports/${stage}_timing.rpt
 report_worst_slack -min >> $reports/${stage}_timing.rpt
 report_tns >> $reports/${stage}_timing.rpt
@@ -294,9 +333,9 @@ puts $record [format "hold buffers %d, %.1f um2, %.1f%% of the top's cell area (
     [expr {$hold_area / $square_micron}] [expr {100.0 * $hold_area / $top_area}] [expr {$top_area / $square_micron}]]
 close $record
 
-# Slack is judged after the last round.
+# Slack is judged after the third round.
 set checks {constraints placement supply routed drc}
-if {$::env(ECO_LAST)} {
+if {$::env(ECO_JUDGE)} {
     lappend checks slack
 } else {
     set record [open $reports/${stage}_slack.rpt w]

@@ -7,7 +7,7 @@ read_db $::env(TOP_BUILD)/6_final.odb
 set ::clock_tree_built 1
 read_checked_sdc constraints/tru_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(TOP_BUILD)/6_final.spef
+read_corner_spef $::env(TOP_BUILD)/6_final.spef
 
 set record [open $::env(EDGE_REPORT) w]
 puts $record "Edge ports of the final top, constraints/tru_func.sdc, extracted wires, worst slack in ps"

@@ -4,7 +4,7 @@ source flow/top/views.tcl
 source flow/common/checks.tcl
 source flow/top/clock.tcl
 read_repair_corners
-read_db $::env(TOP_BUILD)/7_3_eco.odb
+read_db $::env(TOP_BUILD)/7_4_eco.odb
 set ::clock_tree_built 1
 read_checked_sdc constraints/tru_func.sdc
 set_propagated_clock [all_clocks]
@@ -52,7 +52,7 @@ write_verilog -remove_cells $physical_cells $top_build/6_final.v.new
 # Extraction and timing
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $top_build/6_final.spef
-read_spef $top_build/6_final.spef
+read_corner_spef $top_build/6_final.spef
 
 # The port budgets count from the register nearest the mean clock arrival,
 # which the SDC picks when it is read. Read before the wires, it picked one

@@ -149,8 +149,11 @@ puts "south strip: [dict size $south_members] cells"
 # apart, near the inputs they add, and the decision loop from the nonzero flags
 # back to every counter crossed that gap twice in a cycle (setup -149 ps at
 # placement). The unit's registers, and every gate whose loads are all
-# members, are held in an 80 um wide region at the middle of the strip. The
+# members, are held in a 40 um wide region at the middle of the strip. The
 # region is inclusive, but the legalizer still keeps other cells out of it.
+# At 80 um it held 126 um2 of cells in 1,490, the west end of the strip
+# filled to 85% and global routing overflowed there. At 20 um the core
+# control spread along the strip and its stop count missed by 87 ps.
 set retire_members [dict create]
 foreach cell [get_cells u_retire.*] {
     set inst [sta::sta_to_db_inst $cell]
@@ -182,7 +185,7 @@ while {$grown} {
 }
 
 set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
-set retire_half_width [ord::microns_to_dbu 40]
+set retire_half_width [ord::microns_to_dbu 20]
 set retire_region [odb::dbRegion_create $block retire_decision]
 $retire_region setRegionType INCLUSIVE
 odb::dbBox_create $retire_region [expr {$die_middle - $retire_half_width}] $band_top \

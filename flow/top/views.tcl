@@ -44,3 +44,11 @@ proc read_repair_corners {} {
         }
     }
 }
+
+# Extracted wires, read for each corner of the session, since a SPEF read
+# without a corner does not give the fast corner the wires that sign-off uses
+proc read_corner_spef {path} {
+    foreach corner {SS FF} {
+        read_spef -corner $corner $path
+    }
+}
