@@ -49,7 +49,7 @@ $(eval $(call lane_stamp,route_eco,flow/lane/route_eco.tcl $(LANE_TIMED) $(LANE_
 # to the final stage, the views and sign-off for a look at the rest, while lane-route and lane-ci still fail.
 LANE_ROUTED ?= $(LANE_DIR)/5_2_route.odb
 export LANE_ROUTED
-$(eval $(call lane_stamp,final,flow/lane/final.tcl $(LANE_TIMED),$(LANE_ROUTED),$(LAYOUT_RUN)))
+$(eval $(call lane_stamp,final,flow/lane/final.tcl flow/lane/electrical.tcl $(LANE_TIMED),$(LANE_ROUTED),$(LAYOUT_RUN)))
 $(eval $(call lane_stamp,gds,$(LANE_GDS_INPUTS),$(LANE_DIR)/6_final.def,$(GDS_MERGE)))
 $(eval $(call lane_stamp,views,flow/lane/views.tcl $(LANE_TIMED),$(LANE_DIR)/6_final.odb,$(LAYOUT_RUN)))
 $(eval $(call lane_stamp,picture_place,flow/lane/picture.tcl $(LANE_DIR)/3_3_place.def,$(LANE_DIR)/3_3_place.odb,$(PICTURE_RUN)))
@@ -109,9 +109,11 @@ $(LANE_DIR)/5_2_droute.odb: $(LANE_STAMPS)/route.sha
 $(LANE_DIR)/5_2_route.odb: $(LANE_STAMPS)/route_eco.sha
 	$(call lane_layout,route_eco)
 
-# 6 fill, final database, netlist, parasitics and GDS
+# 6 fill, final database, netlist, parasitics and GDS, then slew with scan_en free on the extracted wires
 $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def &: $(LANE_STAMPS)/final.sha
 	$(call lane_layout,final)
+	$(call lane_layout,electrical)
+	head -1 $(LANE_DIR)/logs/electrical.log
 
 # The register files have no layout, so the merge lets their cells stay empty.
 $(LANE_DIR)/6_final.gds: $(LANE_STAMPS)/gds.sha
