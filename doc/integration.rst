@@ -112,8 +112,7 @@ inside the block.
 
 The insertion from the ``clk`` pin to the flops and register-file clock pins,
 measured on the routed block with extracted wires and no driving cell at the
-pin (``make handoff`` on a working build of the current flow, with the register-file port gates, the
-byte-wise counters and the retire region, files
+pin (``make handoff`` on a working build of the current flow and RTL, files
 ``insertion_*.txt``):
 
 .. list-table::
@@ -125,17 +124,17 @@ byte-wise counters and the retire region, files
      - Least
      - Most
    * - SS
-     - 432.3 ps
-     - 417.5 ps
-     - 462.1 ps
+     - 426.6 ps
+     - 411.1 ps
+     - 459.8 ps
    * - TT
-     - 339.9 ps
-     - 327.8 ps
-     - 362.7 ps
+     - 334.4 ps
+     - 322.8 ps
+     - 360.0 ps
    * - FF
-     - 290.1 ps
-     - 277.1 ps
-     - 308.6 ps
+     - 284.5 ps
+     - 270.3 ps
+     - 306.2 ps
 
 The accelerator's tree should deliver its edge at the ``clk`` pin that much
 earlier than at the scan engine's and join unit's registers, using the mean.
@@ -322,7 +321,7 @@ The models carry the clock insertion of ``clk`` and ``pclk`` as clock tree
 path arcs, and the insertion reports give the same measurement over the
 registers, for example::
 
-   clock insertion SS: mean 432.3 ps, min 417.5 ps, max 462.1 ps over 79393 clock pins (flops and register files)
+   clock insertion SS: mean 426.6 ps, min 411.1 ps, max 459.8 ps over 79545 clock pins (flops and register files)
 
 The accelerator's tree should balance against the mean. The models leave out
 the exceptions given with ``-to`` or ``-through``, which are the bounds on
@@ -332,7 +331,7 @@ typical view only, so every figure that passes through them is an estimate.
 
 ``make check-models`` compares the models at SS and FF with flat timing of
 the routed block, per port group, within 2 ps or 2%. On the working build of the current flow all 56
-figures agreed within 0.8 ps. The models leave these out, and the accelerator's
+figures agreed within 0.9 ps. The models leave these out, and the accelerator's
 timing must allow for them:
 
 * The clock-to-output arcs carry no derate, so the accelerator's 5% OCV cell
@@ -342,9 +341,10 @@ timing must allow for them:
   be propagated. With ideal clocks the timer takes the insertion off.
 * No clock uncertainty is in the arcs.
 * An output pin's capacitance includes the wire inside the block.
-* ``rst_n`` and ``presetn`` get a clocked setup arc (-331.1 ps and -61.9 ps
-  at SS on the working build of the current flow) that the block's own constraints do not ask for, since both are
-  synchronized inside.
+* ``rst_n`` and ``presetn`` get a clocked setup arc (from -343.8 to -223.3 ps
+  and from -121.7 to -24.5 ps over their tables at SS, on the working build of
+  the current flow) that the block's own constraints do not ask for, since
+  both are synchronized inside.
 * The models are of the functional mode only. ``scan_en`` has no arcs, and
   ``paddr[1:0]`` have none because the register decode ignores them.
 
@@ -361,8 +361,8 @@ register-file derates from the lane's constraints, because they are read on
 the whole block. Where the block is timed from its Liberty model, the
 reference register lies inside the model, and a budget counts from the mean
 arrival that the header gives for the corner. For example, on the current
-layout the header of ``tru_func.sdc`` gives 427.4 ps at SS, so the row-ID
-inputs may then arrive up to 250 + 427.4 = 677.4 ps after the edge at the
+layout the header of ``tru_func.sdc`` gives 422.3 ps at SS, so the row-ID
+inputs may then arrive up to 250 + 422.3 = 672.3 ps after the edge at the
 ``clk`` pin.
 
 Parasitics
