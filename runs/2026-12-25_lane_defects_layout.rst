@@ -79,6 +79,35 @@ target check read hold buffers at 6.88% of the top's cell area (limit under 7%; 
 build, whose FF hold was read with one SPEF), 4.60% of the lane's and 4.90% of the block's, and SLVT at 13.17%
 of the top. The floorplan checks passed, and the new bad input of the off-chain check was caught.
 
+Sign-off of the working build
+-----------------------------
+
+The top's sign-off run on the working build (``signoff run signoff/tru.toml -j 4``, started 14:28 UTC, views
+of commit e3a22f3) passed rebuilt (the committed views equal the built ones), crossings, electrical and setup
+at every corner, and failed two checks::
+
+   FAIL  lvs    fail gds/cells: 1 cells differ between the GDS and the database: tru_lane is not drawn as in its library
+   FAIL  slack  fail hold/func/FF: -0.003139 ns (at least 0), mrsp_tag[33] to u_lane4/mrsp_tag[5]; 4 of 30442 endpoints miss, by 0.009161 ns in all
+
+The LVS failure was ours: the top's GDS had been merged before the lane's slew step changed one cell in the
+lane, and the working build had not rebuilt it. Rebuilt, the top's GDS passed LVS alone
+(``--only lvs``, 7 of 7), and the hand-off manifest was written again (commit 2b8b3f3). Setup at SS was
++1.1 ps at worst, on return data into ``u_lane2``. The request path's three misses of the last sign-off run
+are gone: setup passes everywhere, hold fails only at the four ends below, and no pin is over the slew limit.
+
+The hold miss is on the return tags into the lanes. Sign-off clocks ``u_lane4`` at FF through the H-tree at
+166.1 ps, where the flow reads 146.0 ps (``htree_l1_east`` 78.5 ps against about 70 ps), so it reads the tag's
+hold 9.3 ps worse than the flow (+6.2 ps). The tags have 26.9 ps and more of setup at SS in the flow, so the
+last ECO rounds now give each lane return-tag pin under 15 ps of hold a hold buffer of its own, where its
+setup keeps over 25 ps.
+
+The crossings check passed with the reset synchronizers' entries for func and shift, and its note says that
+shift mode is not searched at all: ``mode shift only shifts scan chains, and was not searched``. So the
+sign-off command verifies the reset crossings in func only, and the shift entries are not judged by it. What
+stands in for shift is the floorplan check, which wants exactly the six synchronizer stages plain and every
+other flop on a chain, so the path from ``rst_n`` and ``presetn`` to the first stage is the same in both
+modes.
+
 What was not run or did not pass
 --------------------------------
 

@@ -199,6 +199,26 @@ if {$::env(ECO_LAST)} {
     puts "return-data ports that drive their lane pin without a buffer: $unbuffered"
 }
 
+# Hold margin on the return tags into the lanes
+# Sign-off extracts the H-tree's long wires slower than the flow does, so at
+# FF it clocks a lane up to 20 ps later, and it read hold on the return tags
+# 9.3 ps worse than the flow (u_lane4/mrsp_tag[5], -3.1 ps against +6.2 ps).
+# The tags have over 26 ps of setup at SS. In the last rounds each lane
+# return-tag pin under 15 ps of hold gets a hold buffer of its own, if its
+# setup keeps over 25 ps.
+if {$::env(ECO_LAST)} {
+    set tag_buffers 0
+    foreach pin [get_pins u_lane*/mrsp_tag*] {
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold eq "INF" || $hold >= 15.0 || $setup eq "INF" || $setup <= 25.0} continue
+        set name [regsub -all {[^A-Za-z0-9]+} [get_full_name $pin] _]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_tag_$name -net_name hold_tag_$name
+        incr tag_buffers
+    }
+    puts "hold buffers before lane return-tag pins: $tag_buffers"
+}
+
 # Buffers of lane outputs beside the lane pin
 # A lane output that goes on to a port (the ends of the lanes' scan chains)
 # leaves the lane through its small output buffer, and the placer may leave
