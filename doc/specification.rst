@@ -100,7 +100,9 @@ Run decoder
    The decoder walks the column's storage format in the queue: page headers,
    repeat runs and bit-packed literal runs. A page holds at most 65,535 rows,
    so every offset and run end within a page fits in 16 bits. A row beyond
-   the current page is found by a full-width compare before the cursor loop.
+   the current page is found by a compare before the cursor loop, against a
+   page end one bit wider than a row ID, so that a page ending at the last
+   row ID does not wrap.
    A page that holds no requested row is skipped from its header alone, in
    about 8 cycles, and its lines are released at one a cycle as they arrive.
 

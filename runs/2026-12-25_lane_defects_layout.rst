@@ -101,6 +101,16 @@ hold 9.3 ps worse than the flow (+6.2 ps). The tags have 26.9 ps and more of set
 last ECO rounds now give each lane return-tag pin under 15 ps of hold a hold buffer of its own, where its
 setup keeps over 25 ps.
 
+With the tag hold buffers in (commit e4df950; views of commit cc6fda1), the second ECO round added 28 of
+them and the third one 1, the lanes' tag pins read at least +17.9 ps of hold at FF in the flow, and the final
+stage +1.8 ps setup and +4.2 ps hold. Flat timing passed 204 of 204 (func FF hold +11.9 ps from the ports to
+the lanes, +5.4 ps inside the top; func SS setup +5.4 ps inside the top, +8.7 ps from the ports to the lanes).
+A sign-off run of that working build with ``--only slack,electrical`` passed both::
+
+   PASS  electrical   13 of 13 items passed, 622 s
+   PASS  slack        36 of 36 items passed, 623 s
+   figures: period_ns=0.714 setup_slack_ns=0.001117 hold_slack_ns=0.002678
+
 The crossings check passed with the reset synchronizers' entries for func and shift, and its note says that
 shift mode is not searched at all: ``mode shift only shifts scan chains, and was not searched``. So the
 sign-off command verifies the reset crossings in func only, and the shift entries are not judged by it. What

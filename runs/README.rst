@@ -483,3 +483,46 @@ signal wires.
      - 0
      - 8,303
      - `Top setup of the gated build <2026-12-24_top_slack_1_3.rst>`_
+   * - mended lane (41-bit page, run and queue ends; second-return drop), working build, 2026-12-25 13:52 UTC;
+       its sign-off run failed electrical on the scan-enable tree (321.4 ps against 320), mended by a slew step
+     - lane
+     - sign-off
+     - +19.3 (flow)
+     - 0
+     - +8.6 (flow)
+     - 0
+     - 0
+     - 7,060
+     - `Layout of the mended lane <2026-12-25_lane_defects_layout.rst>`_
+   * - top placements with the mended lane: retire region 80 um (120 congested edges), 20 um (-86.8 ps at
+       global route), 20 um with an arbiter region (up to 4,036 congested edges), 40 um (chosen)
+     - top
+     - global route
+     - -7.9 (40 um)
+     - n/a
+     - -11.5 (40 um)
+     - 24 tracks
+     - n/a
+     - n/a
+     - `Layout of the mended lane <2026-12-25_lane_defects_layout.rst>`_
+   * - top with the 40 um region, corner SPEF and three ECO rounds, working build, 14:07 UTC; its sign-off run
+       passed setup, electrical and crossings and failed hold at FF by 3.1 ps on four return tags
+     - top
+     - sign-off
+     - +0.4 (flow), +1.1 (sign-off)
+     - 0
+     - +3.7 (flow), -3.1 (sign-off, FF)
+     - 15 tracks
+     - 0
+     - 8,406
+     - `Layout of the mended lane <2026-12-25_lane_defects_layout.rst>`_
+   * - top with hold buffers before the lanes' return-tag pins, working build, 15:07 UTC: flat timing 204 of 204
+     - top
+     - final
+     - +1.8 (flow)
+     - 0
+     - +4.2 (flow)
+     - 15 tracks
+     - 0
+     - 8,408
+     - `Layout of the mended lane <2026-12-25_lane_defects_layout.rst>`_
