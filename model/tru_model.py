@@ -999,6 +999,39 @@ def case_last_row(rng):
     rows = sorted(set(row for row in rows if row <= last - 64)) + list(range(last - 63, last + 1))
     streams.append(Stream(columns, 0xFF, make_batches(rng, rows),
                           "eight columns of several pages and runs, every last run ending at row 2^40 - 1"))
+
+    # Columns 3 and 6 end in a literal run of whole lines (96 values of 64 bits, 112 of 32 bits) whose first
+    # row is odd, so the run and the stream end at row 2^40 - 2. The last row needs the last line of the
+    # stream, and no line follows to move the queued end past it. These streams draw from a generator of
+    # their own, so that the streams above and their encoding noise stay as they were.
+    own = random.Random(str(rng.getstate()))
+    end = last - 1
+    first = end - 135
+    wide = [Page([Run.repeat(40, random_value(own, 64)),
+                  Run.literal([random_value(own, 64) for _ in range(96)])])]
+    narrow = [Page([Run.literal([random_value(own, 32) for _ in range(11)]), Run.repeat(13, random_value(own, 32)),
+                    Run.literal([random_value(own, 32) for _ in range(112)])])]
+    columns = idle_columns(own, LANES)
+    columns[3] = Column(wide, 3, first)
+    columns[6] = Column(narrow, 2, first)
+    streams.append(Stream(columns, 0x48, make_batches(own, list(range(first, end + 1)), full=True),
+                          "columns 3 and 6, a last literal run of whole lines from an odd row to row 2^40 - 2"))
+
+    # Column 0 alone, 23 repeat runs of 6 rows and a last 64-bit literal run of one or seven whole lines, with
+    # the last row of every run requested. All lines of the last run are queued when its row arrives, so that
+    # row is resolved in the first cycle of the run and the run periods can be timed.
+    for values in (8, 56):
+        runs = [Run.repeat(6, random_value(own, 64)) for _ in range(23)]
+        runs.append(Run.literal([random_value(own, 64) for _ in range(values)]))
+        first = end + 1 - sum(run.rows for run in runs)
+        rows = []
+        row = first
+        for run in runs:
+            row += run.rows
+            rows.append(row - 1)
+        streams.append(single_column(own, runs, 3, first, rows, 1,
+                                     "column 0 alone, the last row of each run, a last literal run of %d values "
+                                     "from an odd row to row 2^40 - 2" % values))
     return streams
 
 
