@@ -1,6 +1,91 @@
 Bonette-TRU releases
 ====================
 
+Release 1.3
+-----------
+
+Version 1.3 is the design, flow and checks of commit cc6fda1. It changes the RTL, both layouts and the
+sign-off configurations:
+
+- Clock gates. Each register-file port is clocked through a ``tru_icg`` gate on its own enable, with
+  ``scan_en`` on the gate's test enable (specification, section Clock gating and power). The register groups
+  of the plan's second step are not gated, and ``signoff/pending`` says so.
+- Power goals in both sign-off configurations: a lane at most 100 mW and the block at most 850 mW on the
+  sustained-output workload.
+- The top's status counters count byte by byte, proved equal to the plain increments.
+- Two lane defects against the interface specification are mended (commit 83d7733). A page or run whose last
+  row is 0xFF_FFFF_FFFF resolves its rows, since the page, run and queue ends are 41 bits wide. A second return
+  in the two cycles after its line's release is dropped and sets TAG. The testbench cases ``last_row`` and
+  ``second_return`` failed before the mends.
+- Sign-off verifies the reset synchronizers with entries for func and shift, in place of an ``other`` entry
+  whose reason was untrue, and the floorplan check wants exactly the six synchronizer stages off the chains.
+  The sign-off command's crossings check does not search shift mode, so it judges these entries in func only.
+- Layout. The top's retire decision sits in a 40 um region at the middle of the north strip, its routed stages
+  read the parasitics for each corner, its ECO runs three rounds, and the last rounds put a hold buffer before
+  each lane return-tag pin with under 15 ps of hold. The lane's flow gives the SLVT flavour to drivers over the
+  slew limit with ``scan_en`` free.
+- Documents: the interface specification gives the figures a reader needed (``CMD_BUSY``, IDLE and reset
+  bounds, the error latencies) and states the lane rate with short runs and the release after an error as the
+  design gives them.
+
+Verdicts of version 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make release`` run on a clean checkout of commit cc6fda1, with a build folder that began empty, started
+15:19 UTC on 2026-12-25 and ended ``release: 15 passed, 0 failed, 10073 s``.
+
+=========  ==================  ===================================================================
+level      verdict             figures
+=========  ==================  ===================================================================
+tru_lane   SIGNOFF PASS        28 checks passed, power goal met; setup +25.2 ps, hold +5.5 ps,
+                               IR drop 0.74%, clock slew 29.9 ps at TT, 84.5 mW, 39,201 cells
+tru        SIGNOFF PASS        30 checks passed, power goal met, 8 committed views rebuilt equal;
+                               setup +1.1 ps, hold +2.7 ps, IR drop 1.49% VDD and 1.62% VSS from
+                               the bump sites, clock slew 40.4 ps at TT, 704.7 mW, 39,090 cells
+=========  ==================  ===================================================================
+
+The project's own checks in the same run passed: scan flush of both levels, the four-state check after reset,
+flat timing across both levels (204 of 204 figures; setup +5.4 ps at SS, hold +5.4 ps at FF; tap spread 9.0 ps
+at SS; insertion at most 486.4 ps; skew 48.8 ps late against late and 107.6 ps early against late at SS), the
+target checks (hold buffers 6.88% of the top and 4.90% of the block; SLVT 13.13% of the top and 9.12% of the
+block) and the floorplan checks. ``make handoff`` passed its abstract and budget checks, the build's manifest
+equalled the committed one in every view, ``make check-models`` compared 56 figures with flat timing, all
+within 0.9 ps, and ``make check-four-copies`` passed in R0 and in MX. The record is the run record "Release run
+of cc6fda1".
+
+Power before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ===========  ===========  ============
+level      1.2          1.3          goal
+=========  ===========  ===========  ============
+tru_lane   193.8 mW     84.5 mW      100 mW
+tru        1,580 mW     704.7 mW     850 mW
+=========  ===========  ===========  ============
+
+In the lane, the register files' clock pins fell from 120.6 mW to 11.7 mW, at 9.73% of the clock edges on
+average (the page buffer's ports at 1.89%, the window slice's at 17.3 to 17.8%). The register files' fixed
+estimate of 48.0 mW, 3 mW a macro, does not change with gating and is now most of the lane's power. Every power
+figure rests on the register files' typical-only model and is an estimate.
+
+Open items of version 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``signoff/pending`` lists the register groups of the plan's second step, which are not gated.
+- The sign-off command's crossings check does not search shift mode, so it judges the reset synchronizers in
+  func only; the floorplan check's off-chain rule stands in for shift.
+- Thin margins: the return inputs into the lanes (setup at SS), the top's hold buffers at 6.88% of its cell
+  area against 7%, and the flat skew early against late at SS, 107.6 ps against 120.
+- The power breakdown by cell kind and unit was not redone for the top: ``scripts/power_breakdown.py`` stops
+  on instance names that the current flow makes (``hold_tag_*``, ``wire*``), which none of its rules place.
+- The lane's mutant survivor 105 (the clear of the page buffer's released-tag register) is argued, not proved;
+  the others are those of earlier releases.
+- The request arbiter sits west of the middle of the north strip.
+- Every figure through the register files rests on their typical-only model and is an estimate.
+- The sign-off command does not cover scan shift, DRC windows that its deck does not sample, or LVS below the
+  metal.
+
+
 Release 1.2
 -----------
 

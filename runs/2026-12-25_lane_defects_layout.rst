@@ -1,5 +1,5 @@
 Layout of the mended lane, and the top's request path and retire region
-=====================================================================
+=======================================================================
 
 The lane's two mends (a page or run ending at row 0xFF_FFFF_FFFF, and a second return in the two cycles
 after its line's release; commit 83d7733) change the lane's netlist, so both levels were laid out again. These
@@ -37,16 +37,16 @@ the skid buffer it feeds sat at x = 290 um, which is the likely cause of the req
 sign-off run of the top. Four placements were tried side by side, each in a build of its own with the lane
 of commit 83d7733, and the last row is the current lane with the chosen setting:
 
-=====================================  ==================  =============================  =====================
-retire region, other region            placement (setup)   global route                   request paths (place)
-=====================================  ==================  =============================  =====================
-80 um (before)                         -37.2 ps            120 congested edges            -2.7 / -1.2 ps
-20 um                                  -174.1 ps           -86.8 ps, no overflow          +2.6 / +25.7 ps
-20 um, arbiter 50 um west of it        -59.4 ps            1,180 congested edges          +27.4 / +21.9 ps
-20 um, arbiter 120 um west of it       +13.6 ps            4,036 congested edges          +67.5 / +46.8 ps
-40 um                                  +20.8 ps            -7.9 ps, 24 overflowing tracks  +48.7 / +42.1 ps
-40 um, current lane                    +17.2 ps            -4.9 ps, 15 overflowing tracks  +48.6 / +30.0 ps
-=====================================  ==================  =============================  =====================
+================================  =================  ==============================  =====================
+retire region, other region       placement (setup)  global route                    request paths (place)
+================================  =================  ==============================  =====================
+80 um (before)                    -37.2 ps           120 congested edges             -2.7 / -1.2 ps
+20 um                             -174.1 ps          -86.8 ps, no overflow           +2.6 / +25.7 ps
+20 um, arbiter 50 um west of it   -59.4 ps           1,180 congested edges           +27.4 / +21.9 ps
+20 um, arbiter 120 um west of it  +13.6 ps           4,036 congested edges           +67.5 / +46.8 ps
+40 um                             +20.8 ps           -7.9 ps, 24 overflowing tracks  +48.7 / +42.1 ps
+40 um, current lane               +17.2 ps           -4.9 ps, 15 overflowing tracks  +48.6 / +30.0 ps
+================================  =================  ==============================  =====================
 
 The request paths are the worst setup from ``u_req_skid.free_entries`` north to the arbiter and from
 ``mreq_ready`` into the skid, at placement.

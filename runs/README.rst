@@ -526,3 +526,14 @@ signal wires.
      - 0
      - 8,408
      - `Layout of the mended lane <2026-12-25_lane_defects_layout.rst>`_
+   * - release run of cc6fda1, make release on a clean checkout, 2026-12-25 15:19 UTC: SIGNOFF PASS at both
+       levels with the power goals met (lane 84.5 mW, block 704.7 mW), release 15 passed, 0 failed
+     - both
+     - sign-off
+     - lane +25.2, top +1.1
+     - 0
+     - lane +5.5, top +2.7
+     - 0
+     - 0
+     - lane 7,059, top 8,408
+     - `Release run of cc6fda1 <2026-12-25_release_run_cc6fda1.rst>`_
