@@ -482,7 +482,9 @@ A page that holds no requested row is skipped without parsing its runs, so
 faults inside its runs are not seen. A page header is checked when the
 decoder reaches it, which for every page after the first needs a requested
 row past the page before, so faults in pages after the last requested row's
-page are not seen.
+page are not seen. Likewise, a run's faults are seen only once a requested row
+lies in or past the run, and runs that end short of line L only once one lies
+past the page.
 
 Registers
 =========

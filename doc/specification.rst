@@ -290,7 +290,7 @@ read can take the macro of a row that the refilled prefetch buffer needs first.
 A run that opens a page takes 8 cycles more.
 
 For example, with every row requested at M = 3, a run of 11 rows takes 12
-cycles, and up to 13 while the head moves, so runs must average about 12 to 13
+cycles, and up to 13 while the head moves, so runs must average about 12 to 14
 rows for the lane to keep up with one tuple a cycle. A column of repeat runs of 6 rows each gives about 0.6 rows a cycle, and the
 block's output falls to that rate once the window is full.
 
@@ -1684,15 +1684,6 @@ a byte is the count enable ANDed with registered flags. The counts are the
 same in every cycle, which the counter proof (``scripts/prove_counters.sh``)
 shows for every input sequence, and the bench never counts past one byte.
 
-Release 1.3 also mends two lane defects against the interface specification.
-The run decoder formed the ends of the page, the run and the queued part of a
-literal run as 40-bit sums, so a page or run whose last row was
-0xFF_FFFF_FFFF ended at 0 and none of its rows resolved (BEYOND instead). The
-three ends are now 41 bits wide, and the prefetch buffer compares at that
-width. The page buffer took a return as a second return only while its line
-was valid, and the reader clears that bit when it releases the line, while
-the top's return check counts the release two cycles later. A second return
-in those two cycles was written as a held line and later read as the stream
-line 128 further on. The page buffer now also drops a return on a tag that it
-released in either of the two cycles before and sets TAG. The testbench cases
-``last_row`` and ``second_return`` failed before each mend.
+Release 1.3 also mends two lane defects against the interface specification
+in commit 83d7733: the run decoder's 40-bit page, run and queue ends, and a
+second return in the two cycles after its line's release.
