@@ -30,8 +30,8 @@ FAMILIES = (
 
 # Instance names given by the flow
 CLOCK_TREE = re.compile(r"^(clkbuf_|htree_|top_clock_)|_clock_buffer$")
-HOLD = re.compile(r"^hold\d+$")
-REPEATER = re.compile(r"^(rebuffer|fanout|load_slew|max_cap)\d+$")
+HOLD = re.compile(r"^hold(\d+|_tag_\w+)$")
+REPEATER = re.compile(r"^(rebuffer|fanout|load_slew|max_cap|wire)\d+$")
 PORT_BUFFER = re.compile(r"^(input\d+|output\d+|scan_en_port_buffer\d*|scan_en_south\d*|scan_in_buffer_\d+)$")
 REMAPPED = re.compile(r"^remap\d+$")
 SYNTHESIS = re.compile(r"^_\d+_$")
@@ -445,8 +445,8 @@ def breakdown(run, lane, lane_option):
         "buffer_clock": ", ".join(f"{clock_cells[key]} {label}" for key, label in clock_names if clock_cells[key]),
         "clock_gate": ", ".join(f"{count} {cell}" for cell, count in sorted(gate_cells.items()))
                       + ", by unit with the clock tree",
-        "buffer_hold": "hold*",
-        "buffer_repeater": "rebuffer, fanout, load_slew, max_cap, input, output, scan port buffers",
+        "buffer_hold": "hold*, hold_tag_*",
+        "buffer_repeater": "rebuffer, fanout, load_slew, max_cap, wire, input, output, scan port buffers",
         "buffer_logic": "synthesized, or remap*",
         "leakage": (f"every cell, {macro_leakage_w * 1e3:.3f} mW of it in the register files" if macro_count
                     else "every cell but the lanes" if lanes else "every cell"),
@@ -464,7 +464,7 @@ def breakdown(run, lane, lane_option):
     unit_notes = {
         "clock tree": notes["buffer_clock"] + (f", {by_kind['clock_gate'][0]} clock gates" if gate_cells else ""),
         "logic without a unit name": "numbered by synthesis",
-        "layout repair and port buffers": "hold, rebuffer, fanout, load_slew, max_cap, remap, input, output, scan",
+        "layout repair and port buffers": "hold, rebuffer, fanout, load_slew, max_cap, wire, remap, input, output, scan",
         "register-file fixed estimate": notes["macro_fixed"],
     }
     for unit, (count, watts) in unit_clock_pins.items():
