@@ -76,8 +76,11 @@ Open items of version 1.3
   func only; the floorplan check's off-chain rule stands in for shift.
 - Thin margins: the return inputs into the lanes (setup at SS), the top's hold buffers at 6.88% of its cell
   area against 7%, and the flat skew early against late at SS, 107.6 ps against 120.
-- The power breakdown by cell kind and unit was not redone for the top: ``scripts/power_breakdown.py`` stops
-  on instance names that the current flow makes (``hold_tag_*``, ``wire*``), which none of its rules place.
+- The power breakdown by cell kind and unit was not redone for the top in the release: the release's
+  ``scripts/power_breakdown.py`` stops on instance names that the current flow makes (``hold_tag_*``,
+  ``wire*``), which none of its rules place. The script was mended after the release (commit 4e8eca1), and
+  its tables of this release's sign-off runs are in the run record "Power of release 1.3 by cell kind and by
+  unit".
 - The lane's mutant survivor 105 (the clear of the page buffer's released-tag register) is argued, not proved;
   the others are those of earlier releases.
 - The request arbiter sits west of the middle of the north strip.

@@ -537,3 +537,14 @@ signal wires.
      - 0
      - lane 7,059, top 8,408
      - `Release run of cc6fda1 <2026-12-25_release_run_cc6fda1.rst>`_
+   * - power breakdown of the release run of cc6fda1 (15:19 UTC): lane 84.457 mW, block 704.739 mW, of which
+       the top's own cells 29.083 mW; against release 1.2 the block saves 875.0 mW, all in the lanes
+     - both
+     - sign-off (power reports read)
+     - lane +25.2, top +1.1
+     - 0
+     - lane +5.5, top +2.7
+     - n/a
+     - 0
+     - lane 7,059, top 8,408
+     - `Power of release 1.3 <2026-12-25_power_release_1_3.rst>`_
